@@ -79,8 +79,8 @@ dict for {name terms} $after {
 utl::info FLW 41 "$rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-lassign [split $signal_layers -] bottom_layer top_layer
-set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set route_args [list \
   -output_drc $reports/eco_violations.rpt -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
@@ -98,7 +98,15 @@ puts $report "router violations [drt::detailed_route_num_drvs]"
 close $report
 
 hook eco post
+file delete {*}[glob -nocomplain $out/spef/*.spef]
 write_final
+
+# an extraction that found no wires writes nothing and only warns
+foreach scene {slow typ fast} {
+  if {![file exists $out/spef/6_final_$scene.spef]} {
+    utl::error FLW 70 "no parasitics written for $scene"
+  }
+}
 
 foreach scene $corners {
   read_spef -corner $scene $out/spef/6_final_$scene.spef

@@ -12,4 +12,12 @@ global_connect
 report_design_area
 
 hook finish post
+file delete {*}[glob -nocomplain $out/spef/*.spef]
 write_final
+
+# an extraction that found no wires writes nothing and only warns
+foreach scene {slow typ fast} {
+  if {![file exists $out/spef/6_final_$scene.spef]} {
+    utl::error FLW 70 "no parasitics written for $scene"
+  }
+}

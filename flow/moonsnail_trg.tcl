@@ -76,8 +76,7 @@ set test_tree_buffers {sg13g2_buf_2 0.03 sg13g2_buf_4 0.06 sg13g2_buf_8 0.12 sg1
 # top's cells are sparse and its buses must pass the SRAMs and the margins
 set grt_layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 
-# clock trees: clk_ro by hand, with its repeater spacing and cells, and the
-# cells that delay an early branch, with a first guess of their delay in ns
+# clock trees: clk_ro by hand, with its repeater spacing and cells
 set clock_ro_repeat 800.0
 set clock_ro_trunk_buffer sg13g2_buf_16
 set clock_ro_leaf_buffer sg13g2_buf_8
@@ -91,5 +90,7 @@ set clock_trg_leaf_buffer sg13g2_buf_8
 set clock_region_size 8
 set clock_gate_size 64
 set clock_region_span 250.0
+# cells that delay an early branch, with a first guess of their delay, and
+# the spread of mean arrival left between branches, in ns
 set clock_pad_cells {sg13g2_dlygate4sd3_1 0.8 sg13g2_buf_2 0.15}
 set clock_pad_tolerance 0.10

@@ -63,7 +63,7 @@ proc clock_spread {prefix master repeat net x y taps} {
   }
   foreach group $groups {
     if {[llength $group] == 1} {
-      lassign [lindex $group 0] tap_net tap_x tap_y
+      lassign [lindex $group 0] tap_pin tap_x tap_y
     } else {
       lassign [outside {*}[clock_centre $group]] tap_x tap_y
     }

@@ -5,8 +5,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 hook drt pre
 
-lassign [split $signal_layers -] bottom_layer top_layer
-set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set route_args [list \
   -output_drc $reports/drt_violations.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 

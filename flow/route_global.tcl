@@ -38,9 +38,9 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_ti
 estimate_parasitics -global_routing
 report_slack $timing repair
 
-# antennas, with diodes, before any detailed wire exists
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
-check_placement -verbose
+# antennas are only counted here: diodes inserted on the global routes sent
+# every repair round into a full rerouting of the crowded nets, so they are
+# repaired on the detailed wires instead
 check_antennas -report_file $reports/grt_antennas.txt
 global_connect
 

@@ -47,6 +47,12 @@ foreach module $::env(BLACKBOXES) {
   }
 }
 
+# the west and east broadcast pipes each stay beside their own partition
+# pair, so their equal strobe registers are kept from merging
+yosys proc
+setattr -set keep 1 {w:u_pipe_*.*_valid} {w:u_pipe_*.rd_start} {w:u_pipe_*.partition_rst_n} %u %u %ci1 \
+  {t:$aldff} {t:$adff} {t:$dff} %u %u %i
+
 # coarse synthesis, then readable register names
 synth -flatten -top $level -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $level -run fine:check
