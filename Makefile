@@ -158,7 +158,10 @@ $(VIEWS_PLACE) &: build/track_partition/4_place.odb build/track_partition/.stamp
 PARTITION_VIEWS ?= views
 export BLOCK_VIEWS := $(PARTITION_VIEWS)
 floorplan_inputs_moonsnail_trg = $(addprefix build/track_partition/$(PARTITION_VIEWS)/,$(VIEW_FILES))
-build/moonsnail_trg/2_floorplan.odb: $(addprefix build/track_partition/$(PARTITION_VIEWS)/,$(VIEW_FILES))
+build/moonsnail_trg/2_floorplan.odb: $(floorplan_inputs_moonsnail_trg)
+
+# the views are hashed with the top's floorplan inputs, so they are written first
+build/moonsnail_trg/.stamp/floorplan.hash: $(floorplan_inputs_moonsnail_trg)
 build/moonsnail_trg/6_final.odb: build/track_partition/.stamp/eco.done
 
 # own checks of a placed database, constraints of both modes first

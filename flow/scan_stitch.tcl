@@ -33,8 +33,9 @@ foreach {clock chains} $scan_domains {
   if {![dict exists $by_clock $clock]} {
     utl::error FLW 21 "no flops on $clock"
   }
+  # strips from the south, each in its serpentine order
   set flops {}
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $by_clock $clock]]] {
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $by_clock $clock]]] {
     lappend flops [lindex $entry 2]
   }
   dict unset by_clock $clock

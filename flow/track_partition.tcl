@@ -12,8 +12,8 @@ set macro_gap 5.0
 # the bank mux sits at each channel's east end, so it is thinned out there
 set mouth_depth 100.0
 set mouth_density 50
-# the south channel's height, the highest density in it and east of it, and
-# the width of the area east of its mouth that takes the south bank's path
+# the south channel's height, the highest density in it, and the width of
+# the area east of its mouth that takes the south bank's path
 set south_channel 100.0
 set south_density 20
 set south_group_width 150.0
@@ -47,11 +47,13 @@ set scan_strip_height 30.0
 set scan_last_avoid {*stage1_reg}
 
 # placement
-set place_density 0.62
+set place_density 0.55
 
 # clock tree, with the SRAMs clocked from its root
 set early_clock_pins {RM_IHPSG13_1P_* A_CLK}
 
-# routing, with more of the vertical layers left to global routing than the
-# usual setting, since all traffic past the middle SRAMs runs east of them
-set grt_layer_adjustments {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05}
+# routing, with a little more of Metal2 and Metal3 left to global routing
+# than the kit's usual setting, since the traffic between the north channel
+# and the lanes east of the SRAMs all passes the channel's mouth on the
+# horizontal layers
+set grt_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.1}

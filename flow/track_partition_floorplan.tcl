@@ -60,8 +60,6 @@ foreach {bottom top} $channels {
     [expr {$sram_east + $macro_halo}] [expr {$top - $macro_halo}]] -max_density $mouth_density
 }
 
-# south of the middle SRAMs, only port cells and the south bank's path
-create_blockage -region [list [expr {$sram_east + $macro_halo}] $core_lly $core_urx [expr {[lindex $channels 3] - $macro_halo}]] \
-  -max_density $south_density
+# only the south bank's read path in the south channel
 create_blockage -region [list $core_llx [expr {[lindex $channels 2] + $macro_halo}] [expr {$sram_east - $mouth_depth}] \
   [expr {[lindex $channels 3] - $macro_halo}]] -max_density $south_density
