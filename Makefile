@@ -88,7 +88,7 @@ build/%/.stamp/finish.hash: FORCE
 	@$(call refresh,flow/finish.tcl flow/gds.py $(call hooks,$*,finish) $(COMMON))
 
 build/%/.stamp/eco.hash: FORCE
-	@$(call refresh,flow/eco.tcl flow/gds.py $(call hooks,$*,eco) $(COMMON))
+	@$(call refresh,flow/eco.tcl flow/clock_fanout.tcl flow/gds.py $(call hooks,$*,eco) $(COMMON))
 
 build/%/1_synth.v: build/%/.stamp/synth.hash $(KIT)
 	mkdir -p build/$*/logs

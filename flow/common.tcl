@@ -64,10 +64,15 @@ foreach view_corner $corners {
 }
 set sdc constraints/${level}_func.sdc
 
+# The platform gives Metal4 and Metal5 less capacitance than extraction
+# finds in a routed partition (0.187 and 0.191 fF/um, fitted over 6,474 nets
+# of run part-route-1), so estimates missed long Metal5 nets by up to 3 ns.
 proc read_constraints {} {
   global sdc platform
   read_sdc $sdc
   source $platform/setRC.tcl
+  set_layer_rc -layer Metal4 -capacitance 1.87e-04
+  set_layer_rc -layer Metal5 -capacitance 1.91e-04
 }
 
 # ports that the functional SDC holds for test are released in the stages

@@ -54,6 +54,7 @@ foreach {layer adjustment} $grt_layer_adjustments {
 }
 set_routing_layers -signal $signal_layers -clock $signal_layers
 global_route -start_incremental
+source flow/clock_fanout.tcl
 repair_design
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
 if {[remove_rebuffer_chains]} {

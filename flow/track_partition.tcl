@@ -12,11 +12,11 @@ set macro_gap 5.0
 # the bank mux sits at each channel's east end, so it is thinned out there
 set mouth_depth 100.0
 set mouth_density 50
-# the south channel's height, the highest density in it, and the width of
-# the area east of its mouth that takes the south bank's path
+# the south channel's height and the highest density in it, and the width
+# of the area east of the middle SRAMs that takes the bank mux
 set south_channel 100.0
 set south_density 20
-set south_group_width 150.0
+set mux_group_width 150.0
 # from north, bank 0 (left) then bank 1 (right), the low and high SRAM of a
 # bank facing each other across a channel
 set macro_column {

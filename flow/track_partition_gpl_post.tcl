@@ -1,9 +1,10 @@
 # Global placement pulls the read path toward the lanes. The read data
 # registers (S2) go back to the SRAM pins that drive them, since the read
-# takes most of the cycle. The south bank's row register and bank mux (S3),
-# its clock gates and its write registers go just east of the south
-# channel's mouth: every net that joins them to the south channel would
-# otherwise cross the two middle SRAMs, where no vertical track is free.
+# takes most of the cycle. The bank mux goes east of the two middle SRAMs,
+# halfway between the mouths of the north and the south channel, while the
+# row registers stay with their lanes: placed with the mux they drove the
+# row bus from flops that cannot be sized up, 1.4 mm round the SRAMs on the
+# worst bit (run part-route-1).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($macro_halo * $dbu)}]
@@ -41,12 +42,11 @@ proc is_register {inst} {
 }
 
 set low [lindex [find_instances RM_IHPSG13_1P_256x64* "g_bank*1*.u_bank.u_low"] 0]
+set high [lindex [find_instances RM_IHPSG13_1P_256x64* "g_bank*0*.u_bank.u_high"] 0]
 set x_low [expr {[[$low getBBox] xMax] + $halo}]
-set x_high [expr {$x_low + round($south_group_width * $dbu)}]
-set y_low [[$block getCoreArea] yMin]
-set y_high [expr {[[$low getBBox] yMin] - $halo}]
+set x_high [expr {$x_low + round($mux_group_width * $dbu)}]
 
-# the mux and row register, forward from the read data registers
+# the mux, forward from the read data registers up to the row registers
 set group {}
 set seen {}
 set nets {}
@@ -65,12 +65,10 @@ while {[llength $nets]} {
         continue
       }
       dict set seen [$inst getId] 1
-      if {![[$inst getMaster] isBlock]} {
-        lappend group $inst
-      }
       if {[is_register $inst]} {
         continue
       }
+      lappend group $inst
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend next [$output getNet]
@@ -81,14 +79,16 @@ while {[llength $nets]} {
   set nets $next
 }
 
-# the bank's clock gates and write registers
-foreach inst [concat [find_instances sg13g2_slgcp* "u_read_path.g_bank*1*"] [find_instances sg13g2_sdf* "g_bank*1*.u_bank.*"]] {
-  if {![dict exists $seen [$inst getId]]} {
-    lappend group $inst
-  }
+# in rows eastward from the SRAMs, centred on the middle pair, then legalized
+set width 0
+foreach inst $group {
+  incr width [[$inst getMaster] getWidth]
 }
-
-# in rows from the mouth eastward, then legalized
+set row_height [[[lindex $group 0] getMaster] getHeight]
+set rows [expr {int(ceil(1.2 * $width / double($x_high - $x_low)))}]
+set y_middle [expr {([[$low getBBox] yMin] + [[$high getBBox] yMax]) / 2}]
+set y_low [expr {[[$low getBBox] yMin] + $halo}]
+set y_high [expr {$y_middle + $rows * $row_height / 2}]
 set x $x_low
 set y $y_high
 foreach inst $group {
@@ -100,7 +100,7 @@ foreach inst $group {
   $inst setLocation $x [expr {$y - [$master getHeight]}]
   set x [expr {$x + [$master getWidth]}]
 }
-utl::info FLW 61 "[llength $group] cells of the south bank's path moved east of its channel"
+utl::info FLW 61 "[llength $group] cells of the bank mux moved east of the middle SRAMs"
 detailed_placement
 
 source flow/scan_stitch.tcl

@@ -1,0 +1,58 @@
+# The tree builder can leave a root buffer over the kit's fanout limit of 8
+# where a gated branch is compact. Such a net's loads are split by position
+# behind copies of its driver, so that every load gains the same stage.
+set fanout_limit 8
+set block [ord::get_db_block]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set count [llength $loads]
+  if {$count <= $fanout_limit} {
+    continue
+  }
+  set groups [expr {($count + $fanout_limit - 1) / $fanout_limit}]
+  if {$groups > $fanout_limit} {
+    utl::error FLW 80 "[$net getName] has $count clock loads"
+  }
+
+  set master [[$driver getInst] getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} {
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set size [expr {($count + $groups - 1) / $groups}]
+  for {set first 0} {$first < $count} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set name clock_split_[incr split]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set x_sum 0
+    set y_sum 0
+    foreach load $group {
+      lassign $load x y iterm
+      $iterm disconnect
+      $iterm connect $output
+      incr x_sum $x
+      incr y_sum $y
+    }
+    $buffer setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+  utl::info FLW 81 "[$net getName]: $count clock loads split over $groups buffers"
+}

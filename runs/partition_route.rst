@@ -1,0 +1,69 @@
+Partition detailed routing
+==========================
+
+The first detailed route of ``track_partition`` (run part-drt-1, on the database of run part-grt-3) did not converge. It took 15 to 17 minutes an iteration on 8 threads and was stopped after the second:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 65514.      (iteration 0)
+    [INFO DRT-0199]   Number of violations = 55502.      (iteration 1)
+    [INFO DRT-0199]   Number of violations = 53489.      (iteration 2)
+    Short                0     32  29168    106  12493     33   2984     21   2618
+
+Global routing of the same placement with the kit's usual capacity (adjustments 0.55, 0.4, 0.15 and 0.15 on Metal2 to Metal5, on a scratch copy) ended at an overflow of 15,973, 88% of it vertical, over the middle SRAMs and across the lanes. Part-grt-3 had reached zero only because its adjustments (0.2, 0.1, 0.05, 0.05) counted tracks that detailed routing cannot use.
+
+The nets in the overflow led to the cause. ``u_read_path.g_bank[1].data_high[52]`` ran from its register in the south channel to the scan input of ``g_bank[0].data_high[52]`` in the north channel. The scan stitch sorted the flops by strip and then, with a stable sort, by position, so position decided the order and each chain ran up and down the whole height of the partition. The sort now takes the strip last:
+
+=========================================  ==============  ==============
+Scan links of the partition                before          after
+=========================================  ==============  ==============
+links                                      3,273           3,269
+sum of Manhattan distance                  913,000 um      92,600 um
+links over 100 um                          2,506           36
+=========================================  ==============  ==============
+
+Two further changes went into the same runs. The lanes were kept out of the area east of the SRAMs and south of the middle pair (a 20% density limit there), which packed them to 60 to 75% north of it; the limit is gone and the placement density is 0.55 in place of 0.62. Global routing now uses adjustments near the kit's usual ones, so that its overflow means something for detailed routing.
+
+=====================  ==========================  ================  =============  ============
+Run                    Adjustments Metal2..Metal5  Overflow          Wire (m)       Setup, hold
+=====================  ==========================  ================  =============  ============
+part-grt-3             0.2, 0.1, 0.05, 0.05        0                 4.70           -0.73, -0.012
+part-grt-4             0.65, 0.5, 0.15, 0.15       696               4.21           --
+part-grt-5             0.5, 0.4, 0.15, 0.15        29                3.73           --
+part-grt-6             0.5, 0.35, 0.15, 0.1        0                 3.55           +0.092, +0.026
+=====================  ==========================  ================  =============  ============
+
+The remaining overflow of part-grt-4 and part-grt-5 lay in two columns of global routing cells at the north channel's mouth, where the power grid's via stacks take tracks and all traffic between the lanes in the channel and those east of the SRAMs passes. Setup and hold are the worst slack at the slow and the fast corner after repair on the global routes.
+
+Detailed routing of part-grt-6 (run part-route-1) converged in ten minutes on 7 threads, and three rounds of antenna repair left no violation:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 14524.      (iteration 0)
+    [INFO DRT-0199]   Number of violations = 4417.
+    [INFO DRT-0199]   Number of violations = 219.
+    [INFO DRT-0199]   Number of violations = 0.          (iteration 6)
+    router violations 0
+    antenna violations 0
+
+Extraction then showed setup at -2.88 ns (TNS -306 ns) at the slow corner, against +0.09 ns on the global routes, with 108 slew and 50 capacitance misses. The worst paths start at the row registers, which the placement hook had put just east of the south channel's mouth, and end at lane logic in the north channel. The row bus went round the middle SRAMs on Metal5 (``g_lane[0].u_lane.row[69]``: 1,414 um routed against 638 um apart, 0.32 pF). Extraction also finds more capacitance on Metal4 and Metal5 than the platform's layer values, on which global routing's estimates rest. A least-squares fit of each net's extracted capacitance to its routed length per layer, over the 6,474 nets longer than 100 um, gave:
+
+======  =====================  ==================
+Layer   Platform (fF/um)       Extracted (fF/um)
+======  =====================  ==================
+Metal2  0.169                  0.163
+Metal3  0.183                  0.189
+Metal4  0.166                  0.187
+Metal5  0.086                  0.191
+======  =====================  ==================
+
+The flow now sets the fitted Metal4 and Metal5 values after the platform's. With them, global routing showed the same paths before detailed routing: run part-grt-7, with the bank mux and row registers moved east of the middle SRAMs, ended at -2.50 ns after repair. Its worst path ran from a row register (``sg13g2_sdfrbpq_1``, whose larger size the flow does not use) through 0.28 pF to a one-stage buffer that drove 0.52 pF at a slew of 3.25 ns, and repair could not mend it. The hook now moves only the bank mux, and the row registers stay where global placement puts them, beside their lanes, so that the long wires start at gates that repair can size and buffer:
+
+=====================  ==============================================  ================  ===============
+Run                    Read path placement                              Setup after GRT   Hold after GRT
+=====================  ==============================================  ================  ===============
+part-grt-7             mux and row registers east of the middle SRAMs   -2.50 ns          +0.031 ns
+part-grt-8             mux east of the middle SRAMs                     +0.50 ns          +0.031 ns
+=====================  ==============================================  ================  ===============
+
+Both runs had no global routing overflow and used the fitted layer values, so their figures compare with each other but not with the earlier ones. The antenna diodes, each one more load on its net, raised the fanout misses of part-route-1 from 1 to 58 (``net10841``: 8 loads and 5 diodes), and the tree builder had left one root buffer (``clkbuf_0_u_read_path.g_bank[1].row_clk``) at a fanout of 16, which the ECO stage now splits by position.
