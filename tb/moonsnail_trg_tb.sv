@@ -494,7 +494,10 @@ module moonsnail_trg_tb;
   // The reset pins start high, so that every synchronized reset net is high before the pins
   // fall. A net that powers up low would otherwise see no falling edge, and flops behind a
   // clock gate that powers up closed would keep their power-up values through the reset.
+  // The design's assertions wait for the first reset, since a run from a random state has no
+  // defined history before it.
   task automatic power_up(config_t settings, bit configure);
+    $assertoff(0, dut);
     #(200.0);
     rst_trg_n = 1'b0;
     rst_ring_n = 1'b0;
@@ -512,6 +515,7 @@ module moonsnail_trg_tb;
     end
     @(negedge clk_trg);
     rst_trg_n = 1'b1;
+    $asserton(0, dut);
   endtask
 
   // register sets
