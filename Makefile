@@ -3,7 +3,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-THREADS ?= 8
+THREADS ?= 7
 RTL_LIST ?= flow/rtl.f
 RTL := $(shell grep -v '^\#' $(RTL_LIST))
 LEVELS := track_partition moonsnail_trg
@@ -88,7 +88,7 @@ build/%/.stamp/finish.hash: FORCE
 	@$(call refresh,flow/finish.tcl flow/gds.py $(call hooks,$*,finish) $(COMMON))
 
 build/%/.stamp/eco.hash: FORCE
-	@$(call refresh,flow/eco.tcl flow/clock_fanout.tcl flow/gds.py $(call hooks,$*,eco) $(COMMON))
+	@$(call refresh,flow/eco.tcl flow/clock_fanout.tcl flow/macro_inputs.tcl flow/gds.py $(call hooks,$*,eco) $(COMMON))
 
 build/%/1_synth.v: build/%/.stamp/synth.hash $(KIT)
 	mkdir -p build/$*/logs
@@ -122,9 +122,11 @@ $(addprefix build/%/,$(FINAL)): build/%/5_2_route.odb build/%/.stamp/finish.hash
 	$(OPENROAD) -log build/$*/logs/6_finish.log flow/finish.tcl > /dev/null
 
 # the ECO rewrites the final files in place when it repairs anything, so its
-# stamp stands for them from here on
+# stamp stands for them from here on; a second round mends what the first
+# one's routing changed, and stops at once when nothing misses
 build/%/.stamp/eco.done: $(addprefix build/%/,$(FINAL)) build/%/.stamp/eco.hash
 	$(OPENROAD_CORNERS) -log build/$*/logs/6_eco.log flow/eco.tcl > /dev/null
+	$(OPENROAD_CORNERS) -log build/$*/logs/6_eco_2.log flow/eco.tcl > /dev/null
 	touch $@
 
 # timing and layout views of the routed partition for the top, and of the

@@ -36,7 +36,10 @@ foreach net [$block getNets] {
   set size [expr {($count + $groups - 1) / $groups}]
   for {set first 0} {$first < $count} {incr first $size} {
     set group [lrange $loads $first [expr {$first + $size - 1}]]
-    set name clock_split_[incr split]
+    incr split
+    set index 0
+    while {[$block findInst clock_split_[incr index]] ne "NULL"} {}
+    set name clock_split_$index
     set buffer [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
@@ -56,3 +59,22 @@ foreach net [$block getNets] {
   }
   utl::info FLW 81 "[$net getName]: $count clock loads split over $groups buffers"
 }
+
+# leaf buffers whose sinks come near the clock slew limit at the slow
+# corner get the next size, since sign-off's limit at the typical corner
+# was missed by 5 ps on one leaf (run part-route-2)
+set clock_slew_bound 0.18
+set resized {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $clock_slew_bound} {
+    continue
+  }
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    if {[get_property $cell ref_name] eq "sg13g2_buf_8" && [lsearch -exact $resized [get_name $cell]] < 0} {
+      replace_cell $cell sg13g2_buf_16
+      lappend resized [get_name $cell]
+    }
+  }
+}
+utl::info FLW 83 "[llength $resized] clock buffers sized up for slew"

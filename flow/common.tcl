@@ -38,7 +38,9 @@ set corner_names {
   typ  {typ_1p20V_25C   typ_1p20V_25C}
   fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
+# the scan flops' larger size stays in use, since the row registers drive
+# the lanes' row bus over several hundred um
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2}
 
 # views of cells, SRAMs and hardened blocks
 set block_views views

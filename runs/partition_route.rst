@@ -67,3 +67,28 @@ part-grt-8             mux east of the middle SRAMs                     +0.50 ns
 =====================  ==============================================  ================  ===============
 
 Both runs had no global routing overflow and used the fitted layer values, so their figures compare with each other but not with the earlier ones. The antenna diodes, each one more load on its net, raised the fanout misses of part-route-1 from 1 to 58 (``net10841``: 8 loads and 5 diodes), and the tree builder had left one root buffer (``clkbuf_0_u_read_path.g_bank[1].row_clk``) at a fanout of 16, which the ECO stage now splits by position.
+
+ECO on the routed partition
+---------------------------
+
+Run part-route-2 (placement of part-grt-8) routed without violations. Its first sign-off run found the layout checks clean (routing, antenna, DRC, LVS, IR drop, power grid) and left these misses, after an ECO that repaired slew, capacitance and fanout with buffers and then setup with buffers and sizes:
+
+::
+
+    fail setup/func/slow_1p08V_125C: -0.76628 ns, u_read_path.data_select_reg/Q to g_lane[0].u_lane.row[28]_reg/D; 30 of 6883 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.019011 ns, g_lane[1].u_lane.shifted[109]_reg/Q to g_lane[0].u_lane.row[114]_reg/SCD
+    fail slew/func/slow_1p08V_125C: 14 pins over; worst g_bank[1].u_bank.u_low/A_ADDR[5] 2.182 ns (at most 0.5952)
+    fail slew/func/typ_1p20V_25C: 155.01 ps (at most 150), g_lane[0].u_lane.row[122]_reg/CLK; 4 of 3273 pins over
+    note: antenna diodes count as capacitance, and not as fanout
+
+Before that ECO the extracted setup had been -0.31 ns. The ECO made it worse in two ways. Its fanout repair split nets for antenna diodes, which OpenSTA counts as loads and sign-off does not, and every net whose cells the detailed placer moved lost its wires and was routed again, some of them much longer (``g_lane[0].u_lane.row[119]``: 2,454 um routed for 392 um between its pins in run part-route-3). The address and write data of all four SRAMs come from one set of registers in the north channel, so the far bank's pins had slews up to 2.2 ns.
+
+The ECO stage now:
+
+* buffers each group of SRAM input pins that lies over 150 um from its driver (166 buffers in part-route-3),
+* sizes the clock leaf buffers whose sinks exceed 0.18 ns of slew at the slow corner,
+* repairs setup by sizing alone, and hold, with fanout left to sign-off's count,
+* locks every unchanged cell while the new and resized cells are legalized, so that only their nets are routed again,
+* runs a second round on its own result.
+
+Run part-route-3 (the scan flops' larger size allowed, for the row registers) was at -0.213 ns after extraction, and -0.921 ns after an ECO round without the lock, which routed 509 nets again. A second round with the lock routed 2 nets again and ended at +0.108 ns setup at the slow corner and +0.050 ns hold at the fast corner.
