@@ -5,9 +5,15 @@ set block_masters {track_partition}
 # die margins on the site and row grid
 set core_margin_x 10.08
 set core_margin_y 11.34
-set west_band 900.0
+# the west band leaves a corridor of about 200 um beside the background
+# SRAMs (784 um wide), since their Metal4 obstructions let almost no vertical
+# route across them and the lower one's logic reaches the band through it
+set west_band 1000.0
 set east_band 400.0
-set north_margin 150.0
+# the north margin carries every bus between the west band and the east
+# pipes, about 430 nets, which filled 150 um at the capacity that global
+# routing keeps for detailed routing
+set north_margin 200.0
 set south_margin 20.0
 set block_channel 80.0
 set macro_halo 10.0
@@ -18,33 +24,38 @@ set block_grid {
   {u_part2 R180 west south}
   {u_part3 MX   east south}
 }
-# background SRAMs on the south end of the west band, pins facing each other
-set sram_channel 100.0
+# background SRAMs stacked from the south edge of the west band, both with
+# their pins (south at R0) turned north towards their logic; the lower one's
+# logic fills the channel, and only its links to the rest cross the upper one
+set sram_channel 250.0
 set sram_stack {
-  {u_background.u_left.*  R0}
   {u_background.u_right.* MX}
+  {u_background.u_left.*  MX}
 }
+
 # register blocks placed ahead of global placement: the pass-through stages
 # at the west and east core edges on the line of the horizontal channel, and
 # beside each pair of partitions the registers that take its results and
-# those of the broadcast pipe that feed it; the east feeds stand at the
-# north end of their band, where the buses arrive along the north margin,
-# so that the buses keep out of the channel
-set register_columns 6
+# those of the broadcast pipe that feed it. The east blocks stand at the
+# north end of their band, where their buses run along the north margin, so
+# that only the pass-through bus uses the channel; the west blocks are split
+# about the line to let that bus through.
+set register_columns 10
 set register_gap 4.8
 set band_partitions {
   west {u_part0 u_part2}
   east {u_part1 u_part3}
 }
 set side_block_rows {
-  west {results line feeds line}
-  east {results line feeds north}
+  west {results split feeds split}
+  east {results north feeds north}
 }
 set signal_layers Metal2-Metal5
+# west pins stay north of the background SRAMs, which reach the core's edge
 set pin_sides {
-  left   * {pix_* pt_in_* clk_trg clk_ro rst_trg_n rst_ro_n}
+  left   420-2300 {pix_* pt_in_* clk_trg clk_ro rst_trg_n rst_ro_n}
   right  * {pt_out_*}
-  top    10-910 {trg_* ring_* clk_ring rst_ring_n}
+  top    10-1010 {trg_* ring_* clk_ring rst_ring_n}
   bottom * {scan_en test_mode scan_in* scan_out*}
 }
 set pin_layers {Metal3 Metal5}
@@ -71,10 +82,9 @@ set place_density 0.55
 # the load in pF that it may drive there
 set test_tree_repeat 600.0
 set test_tree_buffers {sg13g2_buf_2 0.03 sg13g2_buf_4 0.06 sg13g2_buf_8 0.12 sg13g2_buf_16 1.0}
-
-# global routing keeps less capacity back than in the partitions, since the
-# top's cells are sparse and its buses must pass the SRAMs and the margins
-set grt_layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+# repeater spacing and cell on the pass-through bus
+set pass_bus_repeat 800.0
+set pass_bus_buffer sg13g2_buf_4
 
 # clock trees: clk_ro by hand, with its repeater spacing and cells
 set clock_ro_repeat 800.0

@@ -4,12 +4,17 @@
 set clock_skip_nets {}
 source flow/clock_ro.tcl
 
-# the partitions, each with its halo, which clock runs go around
+# the partitions of each row with their halos and the vertical channel
+# between them, which holds no cell outside the crossing; clock runs go
+# around them, and taps that fall inside move out to the bands, the margins
+# or the horizontal channel
 set obstacles {}
-foreach name [concat {*}[dict values $band_partitions]] {
-  set box [[$block findInst $name] getBBox]
-  set halo [expr {round($macro_halo * $dbu)}]
-  lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+set halo [expr {round($macro_halo * $dbu)}]
+foreach west [dict get $band_partitions west] east [dict get $band_partitions east] {
+  set west_box [[$block findInst $west] getBBox]
+  set east_box [[$block findInst $east] getBBox]
+  lappend obstacles [list [expr {min([$west_box xMin], [$east_box xMin]) - $halo}] [expr {min([$west_box yMin], [$east_box yMin]) - $halo}] \
+    [expr {max([$west_box xMax], [$east_box xMax]) + $halo}] [expr {max([$west_box yMax], [$east_box yMax]) + $halo}]]
 }
 
 proc blocked {x0 y0 x1 y1} {

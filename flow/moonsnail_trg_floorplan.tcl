@@ -42,8 +42,8 @@ foreach entry $block_grid {
   lappend blocks $inst
 }
 
-# background SRAMs
-set y [expr {$core_lly + 2 * double([[[ord::get_db] findMaster [lindex $sram_masters 0]] getHeight]) / $dbu + $sram_channel}]
+# background SRAMs, stacked from the south edge of the core
+set y $core_lly
 foreach entry $sram_stack {
   lassign $entry pattern orientation
   set found [find_instances [lindex $sram_masters 0] $pattern]
@@ -51,12 +51,11 @@ foreach entry $sram_stack {
     utl::error FLW 13 "[llength $found] SRAMs match $pattern"
   }
   set inst [lindex $found 0]
-  set y [expr {$y - double([[$inst getMaster] getHeight]) / $dbu}]
   $inst setOrient $orientation
   $inst setLocation [expr {round([on_grid $core_llx 0.48] * $dbu)}] [expr {round([on_grid $y 0.42] * $dbu)}]
   $inst setPlacementStatus FIRM
   lappend blocks $inst
-  set y [expr {$y - $sram_channel}]
+  set y [expr {$y + double([[$inst getMaster] getHeight]) / $dbu + $sram_channel}]
 }
 
 # halos without rows, each under a hard blockage
@@ -68,7 +67,10 @@ foreach inst $blocks {
 }
 
 # channels between partitions carry the pass-through bus and the clk_ro
-# trunk, so logic is kept out and only repair buffers may go there
+# trunk, so logic is kept out of the horizontal one and only the bus, the
+# trunks and repair buffers go there; the vertical one takes no cell outside
+# the crossing, since repair buffers placed on the straight line over a
+# partition landed in it and pulled their nets down from the north margin
 lassign $blocks north_west north_east south_west south_east
 set west_edge [expr {double([[$north_west getBBox] xMax]) / $dbu}]
 set east_edge [expr {double([[$north_east getBBox] xMin]) / $dbu}]
@@ -77,8 +79,14 @@ set north_edge [expr {double([[$north_west getBBox] yMin]) / $dbu}]
 set bottom [expr {double([[$south_west getBBox] yMin]) / $dbu}]
 set top [expr {double([[$north_west getBBox] yMax]) / $dbu}]
 set right [expr {double([[$north_east getBBox] xMax]) / $dbu}]
-create_blockage -soft -region [list $west_edge $bottom $east_edge $top]
+create_blockage -region [list $west_edge $bottom $east_edge $south_edge]
+create_blockage -region [list $west_edge $north_edge $east_edge $top]
 create_blockage -soft -region [list [expr {$core_llx + $west_band}] $south_edge $right $north_edge]
+
+# the south margin holds only the scan_en and test_mode trunks and the scan
+# pins' buffers, which are placed by hand or legalized; logic placed there
+# lies far from both its partitions and its registers
+create_blockage -soft -region [list [expr {$core_llx + $west_band}] $core_lly $right [expr {$bottom - $macro_halo}]]
 
 # register blocks, found by their connections
 proc db_insts {cells} {
@@ -138,15 +146,36 @@ foreach {side partitions} $band_partitions {
   }
 }
 
+# the broadcast sources, which feed both pipes, halfway between the line and
+# the north margin, where the buses to the east pipes are shorter along the
+# margin than through the channel; placed freely, they sat at the line, and
+# the equal detour by the channel filled it
+set source_sides {}
+foreach {side partitions} $band_partitions {
+  set side_feeds [get_fanin -to [get_pins -of_objects [get_cells $partitions] -filter "direction == input"] -startpoints_only -only_cells -flat]
+  foreach inst [db_insts [get_fanin -to [get_pins -of_objects $side_feeds -filter "lib_pin_name == D"] -startpoints_only -only_cells -flat]] {
+    dict lappend source_sides $inst $side
+  }
+}
+set sources {}
+dict for {inst sides} $source_sides {
+  if {[llength [lsort -unique $sides]] > 1 && ![[$inst getMaster] isBlock]} {
+    lappend sources $inst
+  }
+}
+lappend register_blocks $sources [expr {$west_x - $macro_halo}] -1 upper
+
 set row_orient {}
 foreach row [$block getRows] {
   dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
 }
 
-# each block in rows from its edge, centred on the line or against the north
-# edge of the core, with a gap between
+# each block in rows from its edge, centred on the line, halfway up from it
+# or against the north edge of the core, with a gap between
 # columns for the ties and buffers that join it; fixed through global
-# placement only
+# placement only. A split block leaves the rows of the horizontal channel
+# free on the line, where the pass-through bus runs to the west stage.
+set gap_rows [expr {int(ceil(($north_edge - $south_edge) / $row_height))}]
 foreach {insts edge direction anchor} $register_blocks {
   set width 0.0
   foreach inst $insts {
@@ -154,15 +183,21 @@ foreach {insts edge direction anchor} $register_blocks {
   }
   set pitch [expr {ceil(($width + $register_gap) / $site_width) * $site_width}]
   set rows [expr {int(ceil(double([llength $insts]) / $register_columns))}]
+  set gap [expr {$anchor eq "split" ? $gap_rows : 0}]
   if {$anchor eq "north"} {
     set first_row [expr {$core_lly + (floor(($core_ury - $core_lly) / $row_height + 1e-6) - $rows) * $row_height}]
+  } elseif {$anchor eq "upper"} {
+    set first_row [expr {$core_lly + round((($line_y + $top) / 2 - $core_lly) / $row_height - $rows / 2.0) * $row_height}]
   } else {
-    set first_row [expr {$core_lly + round(($line_y - $core_lly) / $row_height - $rows / 2.0) * $row_height}]
+    set first_row [expr {$core_lly + round(($line_y - $core_lly) / $row_height - ($rows + $gap) / 2.0) * $row_height}]
   }
   set index 0
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts] {
     set column [expr {$index % $register_columns}]
     set row [expr {$index / $register_columns}]
+    if {$row >= $rows / 2} {
+      incr row $gap
+    }
     set x [expr {$direction > 0 ? $edge + $column * $pitch : $edge - ($column + 1) * $pitch}]
     set x [on_grid [expr {$x - $core_llx}] $site_width]
     set y [expr {$first_row + $row * $row_height}]

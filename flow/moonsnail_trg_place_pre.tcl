@@ -205,3 +205,127 @@ foreach {port_name pin_offset} {scan_en 0 test_mode 1} {
   set_dont_touch [get_nets $tree_nets]
   utl::info FLW 60 "$port_name tree of [llength $tree_cells] buffers, pin at x $pin_x um"
 }
+
+# the pass-through bus, repeated by hand in rows of the horizontal channel by
+# the order of its east registers; repair placed the buffers of every bit at
+# the same spots, and those clusters overflowed the channel at global route
+set channel_bottom 0
+set channel_top [$core yMax]
+foreach entry $block_grid {
+  lassign $entry name orientation column row
+  set box [[$block findInst $name] getBBox]
+  if {$row eq "south"} {
+    set channel_bottom [expr {max($channel_bottom, [$box yMax])}]
+  } else {
+    set channel_top [expr {min($channel_top, [$box yMin])}]
+  }
+}
+set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+set channel_rows [expr {($channel_top - $channel_bottom - 2 * round($macro_halo * $dbu)) / $row_pitch - 1}]
+set bus_master [[ord::get_db] findMaster $pass_bus_buffer]
+set bus_cells {}
+set bus_nets {}
+set bits {}
+foreach cell [get_fanin -to [get_ports {pt_out_data* pt_out_valid}] -startpoints_only -only_cells -flat] {
+  set east [sta::sta_to_db_inst $cell]
+  set load [$east findITerm D]
+  set chain {}
+  while {1} {
+    set driver [[$load getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend chain [$inst getName]
+    set load [$inst findITerm A]
+  }
+  if {[llength $chain]} {
+    remove_buffers {*}[get_cells $chain]
+  }
+  lappend bits [list [$east findITerm D] [lindex [[$east findITerm D] getAvgXY] 2]]
+}
+set rank 0
+foreach bit [lsort -integer -index 1 $bits] {
+  set load [lindex $bit 0]
+  set net [$load getNet]
+  lassign [[$net getFirstOutput] getAvgXY] found west_x west_y
+  lassign [$load getAvgXY] found east_x east_y
+  set y [expr {$channel_bottom + round($macro_halo * $dbu) + (1 + $rank * $channel_rows / [llength $bits]) * $row_pitch}]
+  set count [expr {int(ceil(double($east_x - $west_x) / ($pass_bus_repeat * $dbu))) - 1}]
+  lappend bus_nets $net
+
+  # the bit's loads in the east (its register, the east stage's clock gate
+  # and a scan link) move to the last repeater
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lindex [$iterm getAvgXY] 1] > ($west_x + $east_x) / 2} {
+      lappend far $iterm
+      $iterm disconnect
+    }
+  }
+  for {set step 1} {$step <= $count} {incr step} {
+    set x [expr {$west_x + $step * ($east_x - $west_x) / ($count + 1)}]
+    set buffer [odb::dbInst_create $block $bus_master pass_bus_buffer_[llength $bus_cells]]
+    set output [odb::dbNet_create $block pass_bus_net_[llength $bus_cells]]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend bus_cells [$buffer getName]
+    lappend bus_nets $output
+    set net $output
+  }
+  foreach iterm $far {
+    $iterm connect $net
+  }
+  incr rank
+}
+global_connect
+set_dont_touch [get_cells $bus_cells]
+# by the database, since get_nets takes the escaped brackets as a pattern
+foreach net $bus_nets {
+  $net setDoNotTouch 1
+}
+utl::info FLW 62 "pass-through bus of [llength $bits] bits with [llength $bus_cells] repeaters"
+
+# a buffer beside every partition output, held through the placement repairs
+# like the trees above; the views give the outputs a weak drive, and repair
+# neither sizes a block's driver nor buffers its net, so a gate placed away
+# from a partition was left with a 2.8 ns stage on res_count
+set halo [expr {round($macro_halo * $dbu)}]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set output_buffers {}
+foreach partition [$block getInsts] {
+  if {![[$partition getMaster] isBlock] || [[$partition getMaster] getName] ni $block_masters} {
+    continue
+  }
+  set box [$partition getBBox]
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+      continue
+    }
+
+    # the pin's place moved out across the nearest edge and the halo
+    lassign [$iterm getAvgXY] found x y
+    set moves [list \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $halo - [$buffer_master getWidth]}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $halo}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $halo - [$buffer_master getHeight]}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $halo}]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+
+    set buffer [odb::dbInst_create $block $buffer_master partition_output_[llength $output_buffers]]
+    set inner [odb::dbNet_create $block partition_output_[llength $output_buffers]_net]
+    $iterm disconnect
+    $iterm connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend output_buffers [$buffer getName]
+  }
+}
+global_connect
+set_dont_touch [get_cells $output_buffers]
+utl::info FLW 61 "[llength $output_buffers] buffers at the partitions' outputs"

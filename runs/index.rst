@@ -126,6 +126,26 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
      - 0
      - --
      - 417,267
+   * - top-place-4
+     - moonsnail_trg
+     - memories facing north, pass-through bus repeated by hand, placed partition views
+     - detailed placement
+     - +0.03
+     - 0.00
+     - -0.65
+     - --
+     - --
+     - 231,813
+   * - top-route-1
+     - moonsnail_trg
+     - as top-place-4
+     - detailed route
+     - -3.16 (global route, scan_en bound)
+     - -2,417.6
+     - -0.059 (fast)
+     - 0
+     - 0 (1 antenna)
+     - 369,813
 
 Records:
 
@@ -133,3 +153,4 @@ Records:
 * First placements
 * Partition congestion at global route
 * Top clock trees and first global route
+* Top floorplan for global routing, and the first routed top
