@@ -193,9 +193,12 @@ proc write_final {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/spef/6_final_typ.spef
-  adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+  # the corners scale the nominal rules by 1.12 and 0.88, as sign-off does,
+  # since with 1.11 one SRAM data pin passed here and missed its slew limit
+  # there by 3 ps (run part-route-4)
+  adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
   write_spef $out/spef/6_final_slow.spef
-  set factor [expr {0.89 / 1.11}]
+  set factor [expr {0.88 / 1.12}]
   adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
   write_spef $out/spef/6_final_fast.spef
 

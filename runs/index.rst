@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run that decided something. Slack is setup at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold is the worst hold slack at the same stage. Area is the standard-cell area with scan flops, without macros. Records of the runs are listed below the table.
+Each row is one flow run that decided something. Slack is setup at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty, with ideal clocks before the clock tree and extracted parasitics after detailed routing. Hold is the worst hold slack at the same stage. Area is the standard-cell area with scan flops, without macros. Records of the runs are listed below the table.
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +126,76 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
      - 0
      - --
      - 417,267
+   * - part-drt-1
+     - track_partition
+     - as part-grt-3
+     - detailed route, stopped at iteration 2
+     - --
+     - --
+     - --
+     - 0
+     - 53,489
+     - --
+   * - part-grt-6
+     - track_partition
+     - 41f8e3e, scan chains by strip, lanes south of the middle SRAMs, kit-like layer adjustments
+     - global route and repair
+     - +0.09
+     - 0.00
+     - +0.026 (fast)
+     - 0
+     - --
+     - --
+   * - part-route-1
+     - track_partition
+     - as part-grt-6
+     - ECO (buffers), extracted before the ECO
+     - -2.88
+     - -306.0
+     - +0.005 (fast)
+     - 0
+     - 0
+     - --
+   * - part-grt-8
+     - track_partition
+     - c9a5d71, fitted Metal4/Metal5 capacitance, bank mux between the channels
+     - global route and repair
+     - +0.50
+     - 0.00
+     - +0.031 (fast)
+     - 0
+     - --
+     - --
+   * - part-route-2
+     - track_partition
+     - as part-grt-8
+     - ECO (buffers), sign-off
+     - -0.77 (sign-off)
+     - -12.6
+     - -0.019 (fast)
+     - 0
+     - 0
+     - --
+   * - part-route-3
+     - track_partition
+     - scan flops' larger size in use
+     - ECO, one round without and one with the lock
+     - +0.108
+     - 0.00
+     - +0.050 (fast)
+     - 0
+     - 0
+     - --
+   * - part-route-4
+     - track_partition
+     - bea21dd from synthesis (RTL unchanged since 0dff351)
+     - ECO in two rounds, views, sign-off
+     - +0.194
+     - 0.00
+     - +0.100 (fast)
+     - 0
+     - 0
+     - --
    * - top-place-4
      - moonsnail_trg
      - memories facing north, pass-through bus repeated by hand, placed partition views
@@ -153,4 +223,5 @@ Records:
 * First placements
 * Partition congestion at global route
 * Top clock trees and first global route
+* Partition detailed routing
 * Top floorplan for global routing, and the first routed top
