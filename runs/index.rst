@@ -188,14 +188,14 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
      - --
    * - part-route-4
      - track_partition
-     - bea21dd from synthesis (RTL unchanged since 0dff351)
-     - ECO in two rounds, views, sign-off
-     - +0.194
+     - 7db33f0 from synthesis (RTL unchanged since e80b002)
+     - ECO in three rounds, views, sign-off (SIGNOFF PASS)
+     - +0.156
      - 0.00
-     - +0.100 (fast)
+     - +0.054
      - 0
      - 0
-     - --
+     - 528,689
    * - top-place-4
      - moonsnail_trg
      - memories facing north, pass-through bus repeated by hand, placed partition views
@@ -216,6 +216,16 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
      - 0
      - 0 (1 antenna)
      - 369,813
+   * - top-route-2
+     - moonsnail_trg
+     - c33d363, routed partition views (part-route-4)
+     - global route, stopped by DPL-0036 after repair
+     - -5.38 (global route, before repair)
+     - -2,735.5
+     - -0.497 (fast)
+     - 0
+     - --
+     - --
 
 Records:
 

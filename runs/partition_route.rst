@@ -92,3 +92,29 @@ The ECO stage now:
 * runs a second round on its own result.
 
 Run part-route-3 (the scan flops' larger size allowed, for the row registers) was at -0.213 ns after extraction, and -0.921 ns after an ECO round without the lock, which routed 509 nets again. A second round with the lock routed 2 nets again and ended at +0.108 ns setup at the slow corner and +0.050 ns hold at the fast corner.
+
+Final partition
+---------------
+
+Run part-route-4 rebuilt the partition from synthesis with the committed scripts, at 7 threads, in 36 minutes to the views. Its global route, detailed route and first extraction equalled part-route-3's figure for figure (-0.213 ns before the ECO). The two ECO rounds gave:
+
+::
+
+    round 1  FLW-0083 2 clock buffers sized up for slew
+             FLW-0082 166 buffers at SRAM input pins far from their drivers
+             FLW-0084 6 drivers over the slew or capacitance limit sized up or buffered
+             FLW-0041 430 nets to route again
+             repaired slow setup wns 0.131, fast hold wns 0.099, slew 2, capacitance 1
+    round 2  FLW-0084 2 drivers ...; FLW-0041 7 nets to route again
+             repaired slow setup wns 0.194, fast hold wns 0.100, slew 0, capacitance 0
+
+Sign-off then found one pin over its slew limit, ``g_bank[0].u_bank.u_high/A_DIN[63]`` at 0.5981 ns against 0.5952 ns. The flow had scaled the nominal extraction by 1.11 and 0.89 for the corners, sign-off by 1.12 and 0.88. With the flow's factors changed to match, the layout was extracted again and a third ECO round sized the pin's driver (6 nets routed again, setup +0.155 ns, hold +0.100 ns, no slew or capacitance miss). Because the make targets of this build had been disturbed by an interrupted run, the re-extraction, the third round and the views were run with the Makefile's own commands by hand; a clean `make` runs finish with the new factors and then two ECO rounds, which was not repeated in this session.
+
+The sign-off run on this layout (``signoff run signoff/track_partition.toml --record``) passed every check:
+
+::
+
+    figures: ... cell_area_um2=5.2869e+05 wire_length_um=2.8238e+06 power_mw=38.788 period_ns=7.142 setup_slack_ns=0.15599 hold_slack_ns=0.053861 timed_endpoints=13562 ...
+    SIGNOFF PASS track_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+IR drop was 0.14% (1.7 mV) with the supplies ideal at the partition's TopMetal1 pins, and the placed design has 34,038 cells (23,089 logic cells) at 59.4% utilization with the SRAMs.

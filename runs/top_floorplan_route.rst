@@ -75,3 +75,18 @@ lvs                         347 faults at the partition's edge, where the routed
 The DRC decks of that run were stopped after 78 minutes, with three of the seven finished (no marker in any of them), so drc, levels, mutants, goals and record were not judged.
 
 Not done in these runs: the rebuild on the routed partition's views, whose pins moved (for example from y 316 um to 646 um on the partition's edge), so the top's GDS, merged with the routed partition's GDS, does not connect at the partition pins; the ECO stage; extracted timing of the top outside the sign-off run.
+
+Rebuild on the routed partition's views
+---------------------------------------
+
+Run top-route-2 rebuilt the top from its floorplan on the routed partition's views (run part-route-4), whose pins had moved. After the clock trees the slow corner read -3.36 ns (TNS -2,264 ns) and, on the global routes before repair, -5.38 ns (TNS -2,736 ns) with overflow 0. Repair at global route then inserted 107 buffers in 81 nets, and three of them could not be legalized:
+
+::
+
+    [INFO DPL-0034] Detailed placement failed on the following 3 instances:
+    [INFO DPL-0035]  wire16911
+    [INFO DPL-0035]  wire16927
+    [INFO DPL-0035]  wire16923
+    [ERROR DPL-0036] Detailed placement failed.
+
+The stage stopped there, so the top has no routed layout on the routed partition's views yet. The next run has to find where repair put these long-wire buffers (most likely over a partition or in the closed vertical channel) and keep them on legal sites, and the setup misses above call for pipeline or placement changes on the top's long buses, not for repair alone.
