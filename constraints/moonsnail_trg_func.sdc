@@ -39,8 +39,8 @@ set_input_delay {*}$trg -max 2.9 [get_ports trg_ready]
 set_input_delay {*}$trg -min 0.0 [get_ports trg_ready]
 set_output_delay {*}$trg -max 2.9 [get_ports {trg_data* trg_valid}]
 set_output_delay {*}$trg -min 0.0 [get_ports {trg_data* trg_valid}]
-set_input_delay {*}$trg -max 1.786 [concat $trg_scan_in [get_ports scan_en]]
-set_input_delay {*}$trg -min 0.0 [concat $trg_scan_in [get_ports scan_en]]
+set_input_delay {*}$trg -max 1.786 $trg_scan_in
+set_input_delay {*}$trg -min 0.0 $trg_scan_in
 set_output_delay {*}$trg -max 1.786 $trg_scan_out
 set_output_delay {*}$trg -min 0.0 $trg_scan_out
 
@@ -76,11 +76,13 @@ set_false_path -hold -from [get_ports {rst_trg_n rst_ro_n rst_ring_n}]
 # selects the reset bypass and the memory disable for test
 set_case_analysis 0 [get_ports test_mode]
 
-# scan_en is timed on clk_trg and stays static in functional operation, so
-# its paths into the clk_ring and clk_ro registers are bounded like a
-# crossing instead of being timed against unrelated edges
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {clk_ring clk_ro}]
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks {clk_ring clk_ro}]
+# scan_en stays static through functional operation and reaches the
+# registers of all three clocks, so like the resets it is bounded from the
+# pin instead of being timed against one clock's edges; budgeted on clk_trg,
+# the bound into the other two clocks would count clk_trg's latency, which
+# waits for the partitions' trees, as part of its delay
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # configuration handshake, requested by clk_trg from clk_ring, with the request
 # flop into the ring side's synchronizer, the acknowledge flop back into the

@@ -45,3 +45,20 @@ foreach {clock inputs outputs} [list $trg $trg_inputs $trg_outputs $ro $ro_input
   set_output_delay {*}$clock -max 10.0 $outputs
   set_output_delay {*}$clock -min 0.0 $outputs
 }
+
+# the clocks come from one tester source here, but the handshake registers
+# still cross between them on their functional inputs, which scan_en
+# deselects, so those paths keep the functional mode's bounds and no hold
+# check against an edge of the other clock
+set_max_delay 7.0 -ignore_clock_latency -from [get_cells config_request_reg] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_cells config_request_reg] -to [get_clocks clk_ring]
+set_max_delay 7.0 -ignore_clock_latency -from [get_cells config_acknowledge_reg] -to [get_clocks clk_trg]
+set_false_path -hold -from [get_cells config_acknowledge_reg] -to [get_clocks clk_trg]
+set_max_delay 7.0 -ignore_clock_latency -from [get_cells config_hold*_reg] -to [get_clocks clk_trg]
+set_false_path -hold -from [get_cells config_hold*_reg] -to [get_clocks clk_trg]
+set_max_delay 7.0 -ignore_clock_latency -from [get_cells status_request_reg] -to [get_clocks clk_trg]
+set_false_path -hold -from [get_cells status_request_reg] -to [get_clocks clk_trg]
+set_max_delay 7.0 -ignore_clock_latency -from [get_cells status_acknowledge_reg] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_cells status_acknowledge_reg] -to [get_clocks clk_ring]
+set_max_delay 7.0 -ignore_clock_latency -from [get_cells status_hold*_reg] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_cells status_hold*_reg] -to [get_clocks clk_ring]

@@ -54,7 +54,7 @@ The static IR-drop limit of 3% per rail is shared out as 2.0% inside the partiti
 Clocks and resets
 -----------------
 
-``clk_trg`` reaches the top logic and all four partitions. The partition's tree is built inside the partition and its latency is part of the partition's timing views, so the top's tree balances the top's own registers against the partitions' clock pins with that latency allowed for. ``clk_ring`` reaches only the ring node, the registers and the ring side of both handshakes in the west band. ``clk_ro`` reaches only the two pass-through stages and is built by hand as one trunk along the horizontal channel between the partitions, balanced so both stages see the same insertion delay, at most 2.7 ns.
+``clk_trg`` reaches the top logic and all four partitions. The partition's tree is built inside the partition and its latency is part of the partition's timing views, so the top's tree balances the top's own registers against the partitions' clock pins with that latency allowed for. The top's tree is built by script: the pin feeds one run to each partition and SRAM and one buffer for the top's own registers, and the wait for the partitions' latency goes in as delay cells ahead of that buffer, where every path between two of the top's registers shares them. The two background SRAMs are given the partitions' latency too, so they are clocked about 2.7 ns ahead of the registers, which leaves their reads more of the cycle. ``clk_ring`` reaches only the ring node, the registers and the ring side of both handshakes in the west band. ``clk_ro`` reaches only the two pass-through stages and is built by hand as one trunk along the horizontal channel between the partitions, balanced so both stages see the same insertion delay, at most 2.7 ns.
 
 Each reset is synchronized in its own domain. The partitions' synchronous reset is asserted with the top's trigger reset and released through the same register depth to all four.
 
@@ -75,7 +75,7 @@ Chains     Clock            Flops (run part-place-3 and top-place-1)
 Partition boundary budgets
 --------------------------
 
-Every partition port is registered at the partition boundary. The partition is timed with 2.5 ns of input and output delay on every port, driven by ``sg13g2_buf_4`` and loaded with 15 fF, which leaves the top about 2.5 ns for the wire from its pipe register to the partition pin. ``scan_en`` is the exception: it fans out to every scan flop, so the partition takes 4.0 ns of input delay for it and keeps 2.9 ns for its own tree, and the top must bring it from its south pin to every partition pin within 2.2 ns of its own 1.786 ns input delay. ``test_mode`` is static and held low in the functional mode.
+Every partition port is registered at the partition boundary. The partition is timed with 2.5 ns of input and output delay on every port, driven by ``sg13g2_buf_4`` and loaded with 15 fF, which leaves the top about 2.5 ns for the wire from its pipe register to the partition pin. ``scan_en`` is the exception: it fans out to every scan flop, so the partition takes 4.0 ns of input delay for it and keeps 2.9 ns for its own tree. At the top, ``scan_en`` reaches the registers of all three clocks and is static in the functional mode, so it is bounded like the resets: every path from the pin, into the partitions too, must arrive within 7.0 ns, clock latency left out, and it has no budget on a clock edge. A budget on ``clk_trg`` would count that clock's latency at the top's registers (about 5.4 ns, since they wait for the partitions' trees) as part of the delay into the ``clk_ro`` and ``clk_ring`` registers. ``test_mode`` is static and held low in the functional mode.
 
 Hand-off
 --------

@@ -20,6 +20,11 @@ set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set released_ports {}
+# legalization reach after repair, in sites and rows
+set repair_displacement {500 100}
+# a slew bound of the flow's own for electrical repair, in ns, below the
+# kit's; empty for none
+set repair_max_slew {}
 
 source flow/$level.tcl
 
@@ -75,6 +80,15 @@ proc read_constraints {} {
   source $platform/setRC.tcl
   set_layer_rc -layer Metal4 -capacitance 1.87e-04
   set_layer_rc -layer Metal5 -capacitance 1.91e-04
+}
+
+# the flow's own slew bound, from the repair after global placement on;
+# global placement never sees it, since its buffering changes the placement
+proc bound_slew {} {
+  global repair_max_slew
+  if {$repair_max_slew ne ""} {
+    set_max_transition $repair_max_slew [current_design]
+  }
 }
 
 # ports that the functional SDC holds for test are released in the stages

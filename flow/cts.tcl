@@ -2,6 +2,7 @@ source flow/common.tcl
 read_db $out/4_place.odb
 read_constraints
 release_ports
+bound_slew
 hook cts pre
 set_dont_use $dont_use_cells
 set timing $reports/cts_timing.txt
@@ -69,6 +70,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 release_ports
+bound_slew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_slack $timing constraints

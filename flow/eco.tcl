@@ -3,6 +3,7 @@ read_db $out/6_final.odb
 set ::clock_tree_built 1
 read_constraints
 release_ports
+bound_slew
 set_propagated_clock [all_clocks]
 hook eco pre
 set_dont_use $dont_use_cells

@@ -78,6 +78,13 @@ set scan_last_avoid {*stage1_reg}
 
 # placement
 set place_density 0.55
+# repair can put a buffer on a long net's route over a partition, up to
+# 764 um from its nearest row, so legalization after repair reaches that far
+set repair_displacement {2000 300}
+# small gates were left driving 800 um and more of the threshold unit's
+# wires around the background SRAMs, at up to 2.1 ns of slew, which the kit's
+# limit allows and the timing repair did not mend at global route
+set repair_max_slew 0.8
 # repeater spacing on the scan_en and test_mode trees, and each buffer with
 # the load in pF that it may drive there
 set test_tree_repeat 600.0

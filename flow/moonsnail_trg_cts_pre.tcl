@@ -123,10 +123,14 @@ proc clock_regions {loads size} {
   return [concat [clock_regions $first $size] [clock_regions $second $size]]
 }
 
-# each partition has a tap of its own beside its pin; each clock gate takes
+# each partition and each SRAM has a tap of its own beside its pin, and both
+# are given the partitions' latency: an SRAM is then clocked that much ahead
+# of the registers, which leaves its read, the longer part of its cycle,
+# that much more time; each clock gate takes
 # a copy beside every further group of its registers, so that no gate drives
 # a wide or deep tree, with a balanced tree below each
 set taps {}
+set partition_taps {}
 set latencies {}
 set top_loads {}
 set copies 0
@@ -139,7 +143,7 @@ foreach load [clock_loads $trg_root] {
     set tap_inst [[lindex [$tap_net getITerms] 0] getInst]
     [$tap_inst findITerm A] disconnect
     [lindex $load 0] connect $tap_net
-    lappend taps [list [$tap_inst findITerm A] $x $y]
+    lappend partition_taps [list [$tap_inst findITerm A] $x $y]
     dict set latencies [lindex $load 0] $partition_latency
     continue
   }
@@ -181,7 +185,10 @@ foreach load [clock_loads $trg_root] {
     lassign [clock_centre $registers] x y
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
-    clock_fanout clk_trg $clock_trg_leaf_buffer $registers [[$copy findITerm GCLK] getNet]
+    # the kit's only clock gate is of size 1, so it drives one buffer beside
+    # it and never the registers' wires
+    set drive_net [clock_buffer clk_trg $clock_trg_leaf_buffer $x $y [[$copy findITerm GCLK] getNet]]
+    clock_fanout clk_trg $clock_trg_leaf_buffer $registers $drive_net
     lappend top_loads [list [$copy findITerm CLK] $x $y gate]
   }
 }
@@ -216,18 +223,24 @@ foreach region [clock_regions $top_loads $clock_region_size] {
   lappend taps [list [$tap_inst findITerm A] $x $y]
 }
 
-# runs from the pin to the taps
+# runs from the pin to the partitions' taps, and from one buffer beside it to
+# the top's own taps; the top's registers wait for the latency inside the
+# partitions, and that wait goes in once ahead of this buffer, so that the
+# delay cells are common to every path between two of the top's registers
+# and on-chip variation on them cancels
 set pin_box [[$block findBTerm clk_trg] getBBox]
 set pin_x [expr {max([$pin_box xMin], [$core xMin])}]
 set pin_y [$pin_box yMin]
 set pin_net [clock_buffer clk_trg $clock_trg_trunk_buffer $pin_x $pin_y $trg_root]
-clock_spread clk_trg $clock_trg_trunk_buffer $repeat $pin_net $pin_x $pin_y $taps
+clock_spread clk_trg $clock_trg_trunk_buffer $repeat $pin_net $pin_x $pin_y $partition_taps
+set top_net [clock_buffer clk_trg $clock_trg_trunk_buffer $pin_x $pin_y $pin_net]
+clock_spread clk_trg $clock_trg_trunk_buffer $repeat $top_net $pin_x $pin_y $taps
 
 global_connect
 set_propagated_clock [get_clocks clk_trg]
 clock_pad_tree clk_trg $trg_root $clock_pad_tolerance $latencies
 set insertion [clock_latest $trg_root]
-utl::info FLW 72 "clk_trg tree of [llength [lsearch -all -glob $clock_cells clk_trg_*]] cells, [llength $taps] taps, $copies gate copies, partition latency [expr {$partition_latency eq "" ? "unknown" : [format "%.3f ns" $partition_latency]}], insertion [format %.3f $insertion] ns"
+utl::info FLW 72 "clk_trg tree of [llength [lsearch -all -glob $clock_cells clk_trg_*]] cells, [llength $taps] taps and [llength $partition_taps] macro taps, $copies gate copies, partition latency [expr {$partition_latency eq "" ? "unknown" : [format "%.3f ns" $partition_latency]}], insertion [format %.3f $insertion] ns"
 lappend clock_skip_nets [$trg_root getName]
 
 set_cts_config -skip_nets $clock_skip_nets

@@ -2,6 +2,7 @@ source flow/common.tcl
 read_db $out/4_1_gpl.odb
 read_constraints
 release_ports
+bound_slew
 hook place pre
 set_dont_use $dont_use_cells
 

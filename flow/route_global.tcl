@@ -3,6 +3,7 @@ read_db $out/5_cts.odb
 set ::clock_tree_built 1
 read_constraints
 release_ports
+bound_slew
 set_propagated_clock [all_clocks]
 hook grt pre
 set_dont_use $dont_use_cells
@@ -23,7 +24,7 @@ report_slack $timing route
 # its nets routed again
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $repair_displacement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
@@ -33,7 +34,7 @@ if {[remove_rebuffer_chains]} {
 }
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $repair_displacement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
 estimate_parasitics -global_routing
 report_slack $timing repair
