@@ -20,11 +20,15 @@ set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set released_ports {}
-# legalization reach after repair, in sites and rows
-set repair_displacement {500 100}
+# legalization reach after repair in um, across and up; empty for the
+# placer's own
+set repair_displacement {}
 # a slew bound of the flow's own for electrical repair, in ns, below the
 # kit's; empty for none
 set repair_max_slew {}
+# chains of rebuffer cells are taken out after the setup repair at global
+# route, unless a level turns it off
+set grt_remove_chains 1
 
 source flow/$level.tcl
 

@@ -41,6 +41,7 @@ set sram_stack {
 # that only the pass-through bus uses the channel; the west blocks are split
 # about the line to let that bus through.
 set register_columns 10
+set threshold_registers {u_background.u_threshold.sum_q* u_background.u_threshold.carry_q* u_background.u_threshold.fresh_q*}
 set register_gap 4.8
 set band_partitions {
   west {u_part0 u_part2}
@@ -85,6 +86,9 @@ set repair_displacement {2000 300}
 # wires around the background SRAMs, at up to 2.1 ns of slew, which the kit's
 # limit allows and the timing repair did not mend at global route
 set repair_max_slew 0.8
+# removing buffers at global route stopped OpenROAD in the global router's
+# net removal (signal 11 in remove_buffers, top-place-5)
+set grt_remove_chains 0
 # repeater spacing on the scan_en and test_mode trees, and each buffer with
 # the load in pF that it may drive there
 set test_tree_repeat 600.0

@@ -165,6 +165,18 @@ dict for {inst sides} $source_sides {
 }
 lappend register_blocks $sources [expr {$west_x - $macro_halo}] -1 upper
 
+# the threshold unit's product registers over the east end of the upper
+# background SRAM: its operands come from the read registers of both SRAMs,
+# and those of the lower one reach it only round that end, since the SRAM
+# blocks Metal1 to Metal4. Placed freely, the registers sat beside the
+# broadcast sources 1,200 um north, and the product logic with them, which
+# global routing timed 1.4 ns over the period (top-route-3).
+set upper_sram [lindex $blocks end]
+set sram_east [expr {double([[$upper_sram getBBox] xMax]) / $dbu}]
+# about 50 um over the SRAM, clear of its own read and write registers
+set sram_north [expr {double([[$upper_sram getBBox] yMax]) / $dbu + 50.0}]
+lappend register_blocks [db_insts [get_cells $threshold_registers]] $sram_east -1 sram
+
 set row_orient {}
 foreach row [$block getRows] {
   dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
@@ -186,6 +198,8 @@ foreach {insts edge direction anchor} $register_blocks {
   set gap [expr {$anchor eq "split" ? $gap_rows : 0}]
   if {$anchor eq "north"} {
     set first_row [expr {$core_lly + (floor(($core_ury - $core_lly) / $row_height + 1e-6) - $rows) * $row_height}]
+  } elseif {$anchor eq "sram"} {
+    set first_row [expr {$core_lly + ceil(($sram_north - $core_lly) / $row_height) * $row_height}]
   } elseif {$anchor eq "upper"} {
     set first_row [expr {$core_lly + round((($line_y + $top) / 2 - $core_lly) / $row_height - $rows / 2.0) * $row_height}]
   } else {

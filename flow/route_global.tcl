@@ -22,19 +22,23 @@ report_slack $timing route
 
 # electrical and timing repair on the routed estimate, each legalized and
 # its nets routed again
+set displacement {}
+if {$repair_displacement ne ""} {
+  set displacement [list -max_displacement $repair_displacement]
+}
 repair_design
 global_route -start_incremental
-detailed_placement -max_displacement $repair_displacement
+detailed_placement {*}$displacement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
-if {[remove_rebuffer_chains]} {
+if {$grt_remove_chains && [remove_rebuffer_chains]} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap"
 }
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
-detailed_placement -max_displacement $repair_displacement
+detailed_placement {*}$displacement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
 estimate_parasitics -global_routing
 report_slack $timing repair
