@@ -23,7 +23,8 @@ OPENROAD = $(LOCK) env LEVEL=$* OUT=build/$* openroad -exit -no_init -threads $(
 OPENROAD_CORNERS = $(LOCK) env LEVEL=$* OUT=build/$* CORNERS="slow fast" openroad -exit -no_init -threads $(THREADS)
 COMMON = flow/common.tcl flow/$*.tcl constraints/$*_func.sdc
 # a level's own scripts at fixed points of each stage
-hooks = $(wildcard flow/$(1)_$(2)_pre.tcl flow/$(1)_$(2)_post.tcl)
+hooks = $(wildcard flow/$(1)_$(2)_pre.tcl flow/$(1)_$(2)_post.tcl) \
+  $(filter-out %_pre.tcl %_post.tcl,$(wildcard flow/$(1)_$(2)_*.tcl))
 
 # a stage reruns when the content of its inputs changes, and its hash file is
 # rewritten only then, so a fresh checkout with an old build/ redoes nothing

@@ -29,15 +29,15 @@ source /opt/signoff/sdc.tcl
 set trg [at_mean_arrival clk_trg]
 set ro [at_mean_arrival clk_ro]
 set ring [at_mean_arrival clk_ring]
-set trg_inputs [get_ports {pix_data* pix_first pix_valid trg_ready rst_trg_n scan_en test_mode}]
+set trg_inputs [get_ports {pix_data* pix_first pix_valid trg_ready scan_en test_mode}]
 set trg_outputs [get_ports {pix_ready trg_data* trg_valid}]
 for {set chain 0} {$chain < 18} {incr chain} {
   lappend trg_inputs [get_ports "scan_in\[$chain\]"]
   lappend trg_outputs [get_ports "scan_out\[$chain\]"]
 }
-set ro_inputs [get_ports {pt_in_data* pt_in_valid rst_ro_n scan_in[19]}]
+set ro_inputs [get_ports {pt_in_data* pt_in_valid scan_in[19]}]
 set ro_outputs [get_ports {pt_out_data* pt_out_valid scan_out[19]}]
-set ring_inputs [get_ports {ring_in_data* ring_in_valid rst_ring_n scan_in[18]}]
+set ring_inputs [get_ports {ring_in_data* ring_in_valid scan_in[18]}]
 set ring_outputs [get_ports {ring_out_data* ring_out_valid scan_out[18]}]
 foreach {clock inputs outputs} [list $trg $trg_inputs $trg_outputs $ro $ro_inputs $ro_outputs $ring $ring_inputs $ring_outputs] {
   set_input_delay {*}$clock -max 10.0 $inputs
@@ -45,6 +45,14 @@ foreach {clock inputs outputs} [list $trg $trg_inputs $trg_outputs $ro $ro_input
   set_output_delay {*}$clock -max 10.0 $outputs
   set_output_delay {*}$clock -min 0.0 $outputs
 }
+
+# the reset pins stay inactive while the chains shift and reach the
+# registers through the test_mode bypass, so they are bounded from the pin
+# as in the functional mode instead of being budgeted; with a budget, the
+# pin's zero minimum delay against the mean clock arrival failed removal at
+# the synchronizers' first stage by up to 0.32 ns (top-route-3)
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_trg_n rst_ro_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_trg_n rst_ro_n rst_ring_n}]
 
 # the clocks come from one tester source here, but the handshake registers
 # still cross between them on their functional inputs, which scan_en

@@ -27,6 +27,7 @@ foreach scene $corners {
 foreach count [lrange [violation_counts] 0 1] {
   incr misses $count
 }
+hook eco extracted
 if {$misses == 0} {
   utl::info FLW 40 "no setup, hold, slew or capacitance miss, the layout stands"
   exit
@@ -61,6 +62,7 @@ foreach {layer adjustment} $grt_layer_adjustments {
 }
 set_routing_layers -signal $signal_layers -clock $signal_layers
 global_route -start_incremental
+hook eco edit
 source flow/clock_fanout.tcl
 source flow/macro_inputs.tcl
 

@@ -101,6 +101,10 @@ set pass_bus_buffer sg13g2_buf_4
 set clock_ro_repeat 800.0
 set clock_ro_trunk_buffer sg13g2_buf_16
 set clock_ro_leaf_buffer sg13g2_buf_8
+# the stages' mean arrivals may differ by this much on the extracted layout
+# before the ECO puts this buffer ahead of the earlier stage's tap
+set clock_ro_balance_limit 0.10
+set clock_ro_trim_buffer sg13g2_buf_2
 # clk_trg by hand too, with taps over at most this many gates and ungated
 # pins, at most this many registers to a clock gate or its copy, and no such
 # group wider than this in um

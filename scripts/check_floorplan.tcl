@@ -241,6 +241,7 @@ set tech [ord::get_db_tech]
 set limit [[$tech findLayer Metal5] getRoutingLevel]
 set maximum [$block getMaxRoutingLayer]
 set high {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -249,8 +250,10 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit} {
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
       lappend high [$net getName]
       break
     }

@@ -120,12 +120,21 @@ if {$extracted} {
   set unannotated {}
   set partial {}
   set crossing 0
+  set loadless 0
   foreach line $annotation {
     if {[regexp {^Found \d+ (partially )?unannotated} $line -> partially]} {
       set section [expr {$partially eq "" ? "whole" : "partial"}]
     } elseif {[regexp {^ (\S+)$} $line -> driver]} {
       if {$section eq "whole"} {
-        lappend unannotated $driver
+        # a driver without a load (the tree builder's dummy loads, unused
+        # outputs) has no wire to extract
+        set pin [get_pins -quiet $driver]
+        set net [expr {$pin eq "" ? "NULL" : [$pin net]}]
+        if {$pin eq "" || ($net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0)} {
+          lappend unannotated $driver
+        } else {
+          incr loadless
+        }
         continue
       }
       set driver_side top
@@ -143,22 +152,61 @@ if {$extracted} {
     }
   }
   item [expr {$section eq "partial" && [llength $unannotated] == 0 && [llength $partial] == 0}] parasitics \
-    "[llength $unannotated] drivers without parasitics, [llength $partial] partly without, $crossing annotated on each side of a partition boundary"
+    "[llength $unannotated] drivers without parasitics, [llength $partial] partly without, $crossing annotated on each side of a partition boundary, $loadless without a load"
   foreach driver [lrange [concat $unannotated $partial] 0 9] {
     puts "       $driver"
   }
 }
 
-# slack of every path group, setup at the late and hold at the early side
+# slack of the paths between registers and macros, setup at the late and
+# hold at the early side. Paths from and to ports are left to the sign-off
+# command: their budgets count from the mean clock arrival at the top's own
+# registers, and flat, that mean takes in the partitions' registers too.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+proc port_pin {pin} {
+  global clock_ports
+  set name [get_full_name $pin]
+  expr {$name ni $clock_ports && [get_ports -quiet $name] ne ""}
+}
 foreach {check side} {setup max hold min} {
-  set wns [sta::worst_slack -$side]
-  set tns [sta::total_negative_slack -$side]
-  if {$wns > 1e20} {
-    item 0 $check/$label "no constrained path"
+  set ends [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 100000 -endpoint_path_count 1]
+  set worst ""
+  set tns 0.0
+  set misses 0
+  set port_paths 0
+  foreach path_end $ends {
+    set through_port 0
+    foreach pin [[$path_end path] pins] {
+      if {[port_pin $pin]} {
+        set through_port 1
+        break
+      }
+    }
+    if {$through_port} {
+      incr port_paths
+      continue
+    }
+    set slack [$path_end slack]
+    if {$worst eq ""} {
+      set worst $path_end
+    }
+    if {$slack < 0} {
+      set tns [expr {$tns + $slack}]
+      incr misses
+    }
+  }
+  if {$worst eq ""} {
+    item 0 $check/$label "no constrained path between registers"
     continue
   }
-  set worst [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
-  item [expr {$wns >= 0.0}] $check/$label [format "wns %.3f ns tns %.3f ns at %s" $wns $tns [get_full_name [$worst pin]]]
+  set wns [expr {[$worst slack] * 1e9}]
+  item [expr {$wns >= 0.0}] $check/$label [format "wns %.3f ns tns %.3f ns over %d endpoints at %s (%d port paths left out)" \
+    $wns [expr {$tns * 1e9}] $misses [get_full_name [$worst pin]] $port_paths]
 }
 set paths [setting PATHS build/checks/flat_timing_${mode}_$corner.txt]
 file mkdir [file dirname $paths]

@@ -21,5 +21,7 @@ for {set index 0} {$index < 4} {incr index} {
   set cell [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pins -load_pins_on_diff_nets -buffer_name case_delay]
   set pins [get_pins -of_objects $cell -filter "direction == input"]
 }
+# a final database is full of filler cells
+remove_fillers
 detailed_placement
 write_db $::env(CASE_OUT)
