@@ -226,6 +226,36 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
      - 0
      - --
      - --
+   * - part-clean-1
+     - track_partition
+     - 989b954, clean checkout, ``make track_partition-eco track_partition-views``
+     - sign-off (SIGNOFF PASS)
+     - +0.190
+     - 0.00
+     - +0.048
+     - 0
+     - 0
+     - 528,693
+   * - top-route-3
+     - moonsnail_trg
+     - f5099d6, shared clock root, ``scan_en`` bound from its pin, part-clean-1 views
+     - sign-off after two ECO rounds
+     - -0.939 (threshold unit)
+     - -20.5
+     - -0.317 (shift removal, ``rst_trg_n``)
+     - 0
+     - 0
+     - 416,757
+   * - top-route-4
+     - moonsnail_trg
+     - 024e705 and 6ccedca, threshold registers over the upper SRAM, clk_ro balance in the ECO, part-clean-1 views
+     - sign-off (SIGNOFF PASS)
+     - +0.057
+     - 0.00
+     - +0.008 (fast)
+     - 0
+     - 0
+     - 411,597
 
 Records:
 
@@ -235,3 +265,4 @@ Records:
 * Top clock trees and first global route
 * Partition detailed routing
 * Top floorplan for global routing, and the first routed top
+* Top clock root, scan_en bound and threshold registers

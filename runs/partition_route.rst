@@ -118,3 +118,18 @@ The sign-off run on this layout (``signoff run signoff/track_partition.toml --re
     SIGNOFF PASS track_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
 IR drop was 0.14% (1.7 mV) with the supplies ideal at the partition's TopMetal1 pins, and the placed design has 34,038 cells (23,089 logic cells) at 59.4% utilization with the SRAMs.
+
+Clean rebuild (part-clean-1)
+----------------------------
+
+Commit 989b954 was checked out afresh into an empty build folder, and ``make track_partition-eco track_partition-views`` built the partition from synthesis to its views in 36 minutes on 7 threads (two ECO rounds, the second of which found nothing to repair). The sign-off run on it took 14 minutes and passed every check:
+
+::
+
+    extracted    slow  setup wns    0.147 tns      0.000   hold wns    0.293 tns      0.000
+    extracted    fast  setup wns    3.665 tns      0.000   hold wns    0.100 tns      0.000
+
+    figures: ... cell_area_um2=5.2869e+05 wire_length_um=2.8224e+06 power_mw=38.803 period_ns=7.142 setup_slack_ns=0.18957 hold_slack_ns=0.048367 timed_endpoints=13562 ...
+    SIGNOFF PASS track_partition: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+So the committed flow reproduces a signed-off partition without the hand steps above. The top's later runs read this build's views and GDS.

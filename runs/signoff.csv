@@ -1,4 +1,21 @@
 name,figure,value
+moonsnail_trg,bench_frame_interval_cycles,320
+moonsnail_trg,bench_record_latency_cycles,337
+moonsnail_trg,bench_workload_end_ns,95497
+moonsnail_trg,bench_workload_start_ns,6136
+moonsnail_trg,cell_area_um2,411597
+moonsnail_trg,core_area_um2,1.07014e+07
+moonsnail_trg,die_area_um2,1.08523e+07
+moonsnail_trg,excepted_endpoints,7276
+moonsnail_trg,exceptions,33
+moonsnail_trg,hold_slack_ns,0.007616
+moonsnail_trg,max_delays_ns,7
+moonsnail_trg,period_ns,7.142
+moonsnail_trg,power_mw,185.998
+moonsnail_trg,setup_slack_ns,0.056917
+moonsnail_trg,synth_cells,6785
+moonsnail_trg,timed_endpoints,18209
+moonsnail_trg,wire_length_um,5.769e+06
 track_partition,bench_frame_interval_cycles,320
 track_partition,bench_record_latency_cycles,337
 track_partition,bench_workload_end_ns,95497

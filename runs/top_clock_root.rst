@@ -54,3 +54,55 @@ Threshold registers
 The product registers (``sum_q``, ``carry_q``, ``fresh_q``) are now a register block of the floorplan, placed through global placement about 50 um over the east end of the upper SRAM, so the product logic between the read registers and them stays there and only the 13-bit threshold travels north to the broadcast sources, through a stage with 1 ns of slack. In the run on that floorplan (top-route-4) global route read -3.84 ns before repair and -0.064 ns after (TNS -0.08 ns), hold -0.045 ns at the slow corner and -0.065 ns at the fast one.
 
 Removing chains of rebuffer cells after the setup repair at global route stopped OpenROAD in that run (signal 11 in ``remove_buffers``, inside ``grt::GlobalRouter::removeNet``). The top skips that step at global route.
+
+top-route-4
+-----------
+
+Detailed routing took 9.4 minutes and ended with 0 violations. Two ECO rounds (sizes, slew and capacitance drivers, SRAM input buffers, hold) followed:
+
+::
+
+    extracted    slow  setup wns   -0.638 tns     -3.976   hold wns    0.247 tns      0.000
+    extracted    fast  setup wns    2.368 tns      0.000   hold wns    0.064 tns      0.000
+    repaired     slow  setup wns    0.027 tns      0.000   hold wns    0.247 tns      0.000
+    repaired     fast  setup wns    2.401 tns      0.000   hold wns    0.101 tns      0.000
+
+The sign-off run on that layout passed 28 checks, DRC and LVS included, and failed only on the pending rows of slack and electrical, under which nothing failed any more: setup +0.057 ns (func, slow), hold +0.007 ns (fast), IR drop 0.39% (4.7 mV), clock-pin slew 98 ps at typical, port skew 0.44 ns. The shift mode's removal check was met there because the reset pins had become bounded (below).
+
+Shift-mode resets
+-----------------
+
+In top-route-3 the shift mode failed removal at the reset synchronizers' first stage (``rst_trg_n`` to ``u_trg_reset.stage1_reg/RESET_B``, -0.317 ns slow, -0.122 ns fast), because the pins were budgeted like data inputs with a zero minimum delay against the mean clock arrival. The reset pins stay inactive while the chains shift, so the shift mode now bounds them from the pin as the functional mode does.
+
+clk_ro stage balance
+--------------------
+
+The project's clk_ro check on top-route-4 read the west stage 0.142 ns later than the east one at the slow corner (tolerance 0.100 ns; 0.096 at typical, 0.054 at fast), with the worst insertion 2.583 ns against the limit of 2.7 ns. The tree is balanced on placement parasitics in the clock tree hook. The ECO now measures both stages on the extracted layout and, past the tolerance, puts an ``sg13g2_buf_2`` ahead of the earlier stage's tap buffer:
+
+::
+
+    [INFO FLW-0090] clk_ro stages on the extracted layout: west 2.566 ns, east 2.431 ns
+    [INFO FLW-0091] sg13g2_buf_2 ahead of the east stage's tap clk_ro_buffer_9, for 0.135 ns
+    (next round)
+    [INFO FLW-0090] clk_ro stages on the extracted layout: west 2.565 ns, east 2.587 ns
+
+This was run as two further ECO rounds on the database of top-route-4, so its final layout had four rounds, the first two without the hook. A clean ``make`` runs two rounds with the hook in the first; that sequence was not run in this session.
+
+Flat timing check
+-----------------
+
+The project's flat timing check failed on top-route-4 for two causes in the check itself. It counted 1,464 drivers without parasitics, all of them outputs without a load (the partition's clock tree dummy loads, ``clkload*``, and unused outputs), which extraction leaves without a net to annotate. And it timed the port paths, whose budgets count from the mean clock arrival at the registers: flat, that mean takes in the partitions' 54,000 registers, which the sign-off command leaves out as a block's, so the reference moved 0.6 ns early at the fast corner and port hold read -0.153 ns. The check now leaves loadless drivers and port paths out and says how many, and judges every path between registers and macros. Its case with doubled clock frequencies still fails it.
+
+Sign-off of top-route-4
+-----------------------
+
+With the balance step the sign-off run passed every check (``signoff run signoff/moonsnail_trg.toml --record``, 30 minutes, 30 checks passed, DRC and LVS clean):
+
+::
+
+    figures: ... cell_area_um2=4.116e+05 wire_length_um=5.769e+06 power_mw=186 period_ns=7.142 setup_slack_ns=0.056917 hold_slack_ns=0.007616 timed_endpoints=18209 exceptions=33 excepted_endpoints=7276 max_delays_ns=7
+    SIGNOFF PASS moonsnail_trg: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+IR drop read 0.39% (4.7 mV), the clock-pin slew 98 ps at typical, and the port skew 0.44 ns (within 0.5 ns with macros). The project's own checks on this layout all passed: flat timing (func slow setup +0.053 ns and hold +0.247 ns between registers, func fast hold +0.002 ns, the same in the shift mode), clk_ro (2.594 ns worst, stages 0.015 ns apart at the slow corner), TopMetal2 spacing on both GDS files, IR shares (0.54% of 3%), scan shift through all 20 chains of the top and the 4 of the partition, the four-state reset simulation, the floorplan targets on both final databases and the withdrawn macro.
+
+Fast-corner hold is the thinnest margin: +0.008 ns at sign-off where the flow read +0.101 ns. The ECO repairs hold to 0.10 ns, which covers the difference on this layout only just.

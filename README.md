@@ -4,33 +4,36 @@ Moonsnail-TRG is the shift-and-add track trigger of a UV telescope's focal-surfa
 
 ![Routed partition](doc/images/track_partition.png)
 
-The routed top of run top-route-1 (partitions merged from their GDS) is in doc/images/moonsnail_trg.png.
+The routed top of run top-route-4 (partitions merged from their GDS) is in doc/images/moonsnail_trg.png.
 
-**Status: not signed off.** The partition `track_partition` is signed off: `signoff run` gave SIGNOFF PASS on run part-route-4 (28 checks passed, DRC and LVS clean). The top is not. It was routed and streamed to GDS once (run top-route-1) on the placed partition's views, where it misses setup by 2.35 ns at the slow corner and its layout does not meet the routed partition's moved pins. Its rebuild on the routed partition's views (run top-route-2) stopped at global route. The RTL is frozen. Figures come from commit 7db33f0 and runs part-route-4 (partition) and top-route-1 (top), unless a row names another run.
+**Status: signed off at both levels.** `signoff run` gave SIGNOFF PASS on the partition `track_partition` built by a clean `make` (run part-clean-1, 29 checks passed) and on the top `moonsnail_trg` built on that partition's views and GDS (run top-route-4, 30 checks passed, DRC and LVS clean at both levels), and the project's own checks passed on both final layouts. The top's final database had four ECO rounds, the first two before the clk_ro balance step existed; a clean `make` of the top with two rounds was not run in this session (run record "Top clock root, scan_en bound and threshold registers"). Figures come from commit 6ccedca (scripts) and those two runs, unless a row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Trigger clock | 140 MHz (7.142 ns) at 1.08 V, 125 C, 5% OCV | partition setup +0.156 ns, hold +0.054 ns (fast); top setup -2.35 ns (open) | part-route-4, top-route-1 |
+| Trigger clock | 140 MHz (7.142 ns) at 1.08 V, 125 C, 5% OCV | partition setup +0.190 ns, hold +0.048 ns; top setup +0.057 ns, hold +0.008 ns (fast corner) | part-clean-1, top-route-4 |
 | Frame interval | at most 350 cycles | 320 cycles | bench `workload` |
 | Record latency | within 350 cycles of word 0 | 337 cycles | bench `workload` |
-| Cells | about 74,000 placed cells | 34,038 placed cells per partition, 9,324 instances in the top's floorplan | part-route-4, top-route-2 |
-| Partition outline | rectangle up to 1.5:1 at 52% | core 1,508.2 x 1,005.5 um (1.50:1), die 1,528.3 x 1,028.2 um, 52.10% at the floorplan | part-route-4 |
-| Top outline | about 2:1, channels at most 80 um | die 4,557.1 x 2,381.4 um, core 4,537.0 x 2,358.7 um (1.92:1), channels of 80 um between the partitions (floorplan script) | top-route-2 |
-| Memory change | no 512x64 macro anywhere | `check_withdrawn` passes on every netlist and database | `make ci` |
-| Records vs reference model | cycle-identical | all 12 bench runs pass on the RTL and on the partition's synthesized and routed netlists from random and all-ones starts; coverage and mutant bars met | part-route-4 sign-off |
-| Routing | no overflow, no DRC | partition: overflow 0, 0 router violations, DRC and LVS clean; top: overflow 0, 0 router violations and 1 antenna net (top-route-1), DRC not finished | part-route-4, top-route-2 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.14% (1.7 mV, fed at its TopMetal1 pins); top not measured | part-route-4 |
-| clk_ro insertion | at most 2.7 ns | 2.60 ns at both pass-through stages in the sign-off run of top-route-1 (placed partition views, estimate); own check not run on a routed top | top-route-1 |
+| Cells | about 74,000 placed cells | 98,865 cells over all levels (sign-off's count); placed: 34,038 per partition and 19,477 in the top | part-clean-1, top-route-4 |
+| Partition outline | rectangle up to 1.5:1 at 52% | core 1,508.2 x 1,005.5 um (1.50:1), die 1,528.3 x 1,028.2 um, 52.10% at the floorplan | part-clean-1 |
+| Top outline | about 2:1, channels at most 80 um | die 4,557.1 x 2,381.4 um, core 4,537.0 x 2,358.7 um (1.92:1), channels 79.7 and 79.8 um | top-route-4 |
+| Memory change | no 512x64 macro anywhere | `check_withdrawn` passes on every netlist and database | top-route-4 build |
+| Records vs reference model | cycle-identical | all bench runs pass on the RTL and on both levels' synthesized and routed netlists from random and all-ones starts; coverage and mutant bars met | part-clean-1, top-route-4 sign-off |
+| Routing | signals on Metal1 to Metal5, no overflow, no DRC | overflow 0, 0 router violations, DRC and LVS clean at both levels | part-clean-1, top-route-4 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.14%, top 0.39% (4.7 mV), 0.54% in all (`check-ir-shares`) | part-clean-1, top-route-4 |
+| clk_ro insertion | at most 2.7 ns, both stages balanced | 2.594 ns worst at the slow corner, stages 0.015 ns apart (`check-clk-ro`) | top-route-4 |
+| Power | -- | partition 38.8 mW, top 186 mW with four partitions (workload activity) | part-clean-1, top-route-4 |
 
 ## What is closed and what is open
 
-Closed: specification, interface and register map (doc/), design review table, reference model, RTL of both levels (frozen, below), self-checking testbench with twelve runs, constraints of the func and shift modes at both levels, the flow from synthesis to GDS, SPEF and timing views at both levels, and the project's own checks with a failing case for each. The partition is signed off with the figures in runs/signoff.csv.
+Closed: specification, interface and register map (doc/), design review table, reference model, RTL of both levels (frozen, below), self-checking testbench, constraints of the func and shift modes at both levels, the flow from synthesis to GDS, SPEF and timing views at both levels, the ECO stage, sign-off of both levels, and the project's own checks on the final layouts (flat timing in both modes at both corners, clk_ro insertion and balance, TopMetal2 spacing, IR shares, scan shift through all 20 chains, four-state reset, floorplan targets and the withdrawn macro), each with a failing case. signoff/pending is empty.
 
-Open: the top. Its setup (-2.35 ns at the slow corner, 831 endpoints) comes from long buses between the west band and the partitions, a chain of repair buffers on one high-fanout select and about 1.5 ns of `clk_trg` skew; the `scan_en` bound into the `clk_ring` and `clk_ro` registers misses by 2.07 ns because its input delay counts from the mean `clk_trg` arrival; shift-mode hold on the configuration crossing misses by 2.53 ns; `clk_trg` port skew is 0.76 ns; and the top must be routed again on the routed partition's views (top-route-2 stopped at global route with three unplaceable repair buffers). The ECO stage, the top's DRC and the project's own checks on a routed top (flat timing, clk_ro insertion, IR shares, TopMetal2 spacing) have not run. Every miss stands in `signoff/pending` with its figure.
+Open: a clean `make signoff` of the whole design in one run. The partition was rebuilt from a clean checkout (part-clean-1), but the top's signed-off layout came from stage runs with the committed scripts in a build of its own, with four ECO rounds where `make` runs two.
 
 Known weaknesses:
 
-* Two control mutants survive (the partition's write-valid reset and accumulate load). They were argued to change no port, not proved.
+* Control mutants survive in each level's sample: the partition's write-valid reset and accumulate load in its own run, and at the top `u_sequencer.active` stuck at 1 in the clear of `read_valid` (read_sequencer.sv line 194) and `u_read_path.access_valid` stuck at 1 (read_path.sv line 35). The bars are met; the first two were argued to change no port, not proved, and the last two were not examined. Each needs a better test.
+* `scan_en` has no port budget in the functional mode: it is bounded at 7.0 ns from its pin into every register, like the resets (integration notes, section Partition boundary budgets), and the sign-off command notes this.
+* The top's flow reads placement parasitics that miss the detours round the background SRAMs; the threshold unit's product registers are therefore placed by the floorplan over the upper SRAM's east end.
 * The design's assertions are held off by the bench until its first reset, since sign-off's netlist runs start from random states.
 * The frame-number wrap (over 4,096 frames) is tested by a bench run of about 60 s outside the twelve sign-off runs, and by an assertion on the slot sequence.
 * Scan and test mode are not exercised by the functional bench. The scan shift script covers the chains.
