@@ -22,13 +22,15 @@ The top is built around the four partitions in a 2 x 2 block. ``u_part0`` (north
 =========================  =======================================================
 Dimension                  Derivation
 =========================  =======================================================
-core width                 900 (west band) + 2 x 1,528.3 (partitions) + 80 (channel) + 400 (east band) = 4,436.6 um
-core height                2 x 1,028.2 (partitions) + 80 (channel) + 150 (north margin) + 20 (south margin) = 2,306.4 um, 2,309.6 um on the row grid
-die                        4,456.8 x 2,332.3 um, 1.91:1, long side east-west
+core width                 1,000 (west band) + 2 x 1,528.3 (partitions) + 80 (channel) + 400 (east band) = 4,536.6 um, 4,537.0 um on the site grid
+core height                2 x 1,028.2 (partitions) + 80 (channel) + 200 (north margin) + 20 (south margin) = 2,356.4 um, 2,358.7 um on the row grid
+die                        4,557.1 x 2,381.4 um, 1.91:1, long side east-west
 channels                   80 um between the partitions, carrying only the pass-through bus and the ``clk_ro`` trunk
 =========================  =======================================================
 
-The partition came out 73 um wider and 58 um taller than the plan's estimate, so the top is 4.46 x 2.33 mm against the plan's 4.33 x 2.21 mm, still within the 1.8 to 2.2 aspect.
+The partition came out 73 um wider and 58 um taller than the plan's estimate, and global routing needed a west band of 1,000 um and a north margin of 200 um (run record "Top floorplan for global routing, and the first routed top"), so the top is 4.56 x 2.38 mm against the plan's 4.33 x 2.21 mm, still within the 1.8 to 2.2 aspect.
+
+Some registers are placed by the floorplan script and held through global placement: both pass-through stages on the line of the horizontal channel, beside each pair of partitions the registers that take its results and those of the pipe that feeds it, the broadcast sources halfway up the west band, and the threshold unit's product registers about 50 um over the east end of the upper background memory. The product logic takes its operands from the read registers of both memories, and the lower memory's reach it only round that end, because the memories block Metal1 to Metal4.
 
 Pins
 ----
@@ -54,7 +56,7 @@ The static IR-drop limit of 3% per rail is shared out as 2.0% inside the partiti
 Clocks and resets
 -----------------
 
-``clk_trg`` reaches the top logic and all four partitions. The partition's tree is built inside the partition and its latency is part of the partition's timing views, so the top's tree balances the top's own registers against the partitions' clock pins with that latency allowed for. The top's tree is built by script: the pin feeds one run to each partition and SRAM and one buffer for the top's own registers, and the wait for the partitions' latency goes in as delay cells ahead of that buffer, where every path between two of the top's registers shares them. The two background SRAMs are given the partitions' latency too, so they are clocked about 2.7 ns ahead of the registers, which leaves their reads more of the cycle. ``clk_ring`` reaches only the ring node, the registers and the ring side of both handshakes in the west band. ``clk_ro`` reaches only the two pass-through stages and is built by hand as one trunk along the horizontal channel between the partitions, balanced so both stages see the same insertion delay, at most 2.7 ns.
+``clk_trg`` reaches the top logic and all four partitions. The partition's tree is built inside the partition and its latency is part of the partition's timing views, so the top's tree balances the top's own registers against the partitions' clock pins with that latency allowed for. The top's tree is built by script: the pin feeds one run to each partition and SRAM and one buffer for the top's own registers, and the wait for the partitions' latency goes in as delay cells ahead of that buffer, where every path between two of the top's registers shares them. The two background SRAMs are given the partitions' latency too, so they are clocked about 2.7 ns ahead of the registers, which leaves their reads more of the cycle. ``clk_ring`` reaches only the ring node, the registers and the ring side of both handshakes in the west band. ``clk_ro`` reaches only the two pass-through stages and is built by hand as one trunk along the horizontal channel between the partitions, balanced so both stages see the same insertion delay, at most 2.7 ns. The trunk is balanced on placement parasitics, and the ECO evens the two stages again on the extracted layout, with one buffer ahead of the earlier stage's tap when their mean arrivals differ by more than 0.1 ns.
 
 Each reset is synchronized in its own domain. The partitions' synchronous reset is asserted with the top's trigger reset and released through the same register depth to all four.
 

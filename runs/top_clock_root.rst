@@ -103,6 +103,6 @@ With the balance step the sign-off run passed every check (``signoff run signoff
     figures: ... cell_area_um2=4.116e+05 wire_length_um=5.769e+06 power_mw=186 period_ns=7.142 setup_slack_ns=0.056917 hold_slack_ns=0.007616 timed_endpoints=18209 exceptions=33 excepted_endpoints=7276 max_delays_ns=7
     SIGNOFF PASS moonsnail_trg: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-IR drop read 0.39% (4.7 mV), the clock-pin slew 98 ps at typical, and the port skew 0.44 ns (within 0.5 ns with macros). The project's own checks on this layout all passed: flat timing (func slow setup +0.053 ns and hold +0.247 ns between registers, func fast hold +0.002 ns, the same in the shift mode), clk_ro (2.594 ns worst, stages 0.015 ns apart at the slow corner), TopMetal2 spacing on both GDS files, IR shares (0.54% of 3%), scan shift through all 20 chains of the top and the 4 of the partition, the four-state reset simulation, the floorplan targets on both final databases and the withdrawn macro.
+A second run without ``--record`` (29 minutes) passed 31 checks, the record among them, with the same figures. IR drop read 0.39% (4.7 mV), the clock-pin slew 98 ps at typical, and the port skew 0.44 ns (within 0.5 ns with macros). The project's own checks on this layout all passed: flat timing (func slow setup +0.053 ns and hold +0.247 ns between registers, func fast hold +0.002 ns, the same in the shift mode), clk_ro (2.594 ns worst, stages 0.015 ns apart at the slow corner), TopMetal2 spacing on both GDS files, IR shares (0.54% of 3%), scan shift through all 20 chains of the top and the 4 of the partition, the four-state reset simulation, the floorplan targets on both final databases and the withdrawn macro.
 
 Fast-corner hold is the thinnest margin: +0.008 ns at sign-off where the flow read +0.101 ns. The ECO repairs hold to 0.10 ns, which covers the difference on this layout only just.

@@ -6,14 +6,14 @@ Moonsnail-TRG is the shift-and-add track trigger of a UV telescope's focal-surfa
 
 The routed top of run top-route-4 (partitions merged from their GDS) is in doc/images/moonsnail_trg.png.
 
-**Status: signed off at both levels.** `signoff run` gave SIGNOFF PASS on the partition `track_partition` built by a clean `make` (run part-clean-1, 29 checks passed) and on the top `moonsnail_trg` built on that partition's views and GDS (run top-route-4, 30 checks passed, DRC and LVS clean at both levels), and the project's own checks passed on both final layouts. The top's final database had four ECO rounds, the first two before the clk_ro balance step existed; a clean `make` of the top with two rounds was not run in this session (run record "Top clock root, scan_en bound and threshold registers"). Figures come from commit 6ccedca (scripts) and those two runs, unless a row names another.
+**Status: signed off at both levels.** `signoff run` gave SIGNOFF PASS on the partition `track_partition` built by a clean `make` (run part-clean-1, 29 checks passed) and on the top `moonsnail_trg` built on that partition's views and GDS (run top-route-4, 31 checks passed, DRC and LVS clean at both levels), and the project's own checks passed on both final layouts. The top's final database had four ECO rounds, the first two before the clk_ro balance step existed; a clean `make` of the top with two rounds was not run in this session (run record "Top clock root, scan_en bound and threshold registers"). Figures come from commit 6ccedca (scripts) and those two runs, unless a row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Trigger clock | 140 MHz (7.142 ns) at 1.08 V, 125 C, 5% OCV | partition setup +0.190 ns, hold +0.048 ns; top setup +0.057 ns, hold +0.008 ns (fast corner) | part-clean-1, top-route-4 |
 | Frame interval | at most 350 cycles | 320 cycles | bench `workload` |
 | Record latency | within 350 cycles of word 0 | 337 cycles | bench `workload` |
-| Cells | about 74,000 placed cells | 98,865 cells over all levels (sign-off's count); placed: 34,038 per partition and 19,477 in the top | part-clean-1, top-route-4 |
+| Cells | about 74,000 placed cells | 98,865 cells over all levels (sign-off's count); placed: 34,038 per partition and 19,483 in the top | part-clean-1, top-route-4 |
 | Partition outline | rectangle up to 1.5:1 at 52% | core 1,508.2 x 1,005.5 um (1.50:1), die 1,528.3 x 1,028.2 um, 52.10% at the floorplan | part-clean-1 |
 | Top outline | about 2:1, channels at most 80 um | die 4,557.1 x 2,381.4 um, core 4,537.0 x 2,358.7 um (1.92:1), channels 79.7 and 79.8 um | top-route-4 |
 | Memory change | no 512x64 macro anywhere | `check_withdrawn` passes on every netlist and database | top-route-4 build |
