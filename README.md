@@ -19,7 +19,7 @@ The routed top of run top-route-4 (partitions merged from their GDS) is in doc/i
 | Memory change | no 512x64 macro anywhere | `check_withdrawn` passes on every netlist and database | top-route-4 build |
 | Records vs reference model | cycle-identical | all bench runs pass on the RTL and on both levels' synthesized and routed netlists from random and all-ones starts; coverage and mutant bars met | part-clean-1, top-route-4 sign-off |
 | Routing | signals on Metal1 to Metal5, no overflow, no DRC | overflow 0, 0 router violations, DRC and LVS clean at both levels | part-clean-1, top-route-4 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.14%, top 0.39% (4.7 mV), 0.54% in all (`check-ir-shares`) | part-clean-1, top-route-4 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.15%, top 0.39% (4.7 mV), 0.54% in all (`check-ir-shares`) | part-clean-1, top-route-4 |
 | clk_ro insertion | at most 2.7 ns, both stages balanced | 2.594 ns worst at the slow corner, stages 0.015 ns apart (`check-clk-ro`) | top-route-4 |
 | Power | -- | partition 38.8 mW, top 186 mW with four partitions (workload activity) | part-clean-1, top-route-4 |
 
