@@ -106,3 +106,16 @@ With the balance step the sign-off run passed every check (``signoff run signoff
 A second run without ``--record`` (29 minutes) passed 31 checks, the record among them, with the same figures. IR drop read 0.39% (4.7 mV), the clock-pin slew 98 ps at typical, and the port skew 0.44 ns (within 0.5 ns with macros). The project's own checks on this layout all passed: flat timing (func slow setup +0.053 ns and hold +0.247 ns between registers, func fast hold +0.002 ns, the same in the shift mode), clk_ro (2.594 ns worst, stages 0.015 ns apart at the slow corner), TopMetal2 spacing on both GDS files, IR shares (0.54% of 3%), scan shift through all 20 chains of the top and the 4 of the partition, the four-state reset simulation, the floorplan targets on both final databases and the withdrawn macro.
 
 Fast-corner hold is the thinnest margin: +0.008 ns at sign-off where the flow read +0.101 ns. The ECO repairs hold to 0.10 ns, which covers the difference on this layout only just.
+
+Clean make signoff (commit a1bab7f)
+-----------------------------------
+
+``make signoff`` was started on a fresh clone of commit a1bab7f with an empty build folder. The partition's layout came out bit-identical to part-clean-1 (same DEF, same ECO report), and the top's global route equalled top-route-4's (-0.064 ns after repair). The top's ECO then ran its two rounds with the clk_ro step in the first (west 2.558 ns, east 2.423 ns, one ``sg13g2_buf_2`` ahead of the east tap, then 2.564 and 2.586 ns). The sign-off run of that top, started by hand with its own output folder, failed setup:
+
+::
+
+    fail setup/func/slow_1p08V_125C: -0.045588 ns (at least 0), pix_first to u_frame.gap_count[3]_reg/D; 5 of 10057 endpoints miss, by 0.1938 ns in all
+
+The path is the pixel input budget (3.2 ns against the mean ``clk_trg`` arrival, the reference pin ``u_pipe_west.thr_row[3]_reg`` at 5.32 ns) into a register whose gate branch is clocked 0.61 ns before that mean. The flow's ECO, timing both corners in one session, read +0.034 ns on the same layout, and a third round run by hand (the Makefile's command, log ``6_eco_3.log``) sized only slew drivers and left the path as it was, so the third round was not kept. The own checks on this top passed where they ran before the run was stopped (flat timing, clk_ro, TopMetal2 spacing, scan shift of the partition). The DRC of this top, the make target's own second run of it and the rest of its checks were stopped.
+
+So a clean ``make signoff`` does not yet sign off the top: the signed-off top is top-route-4, whose four ECO rounds happened to leave this path at +0.057 ns. The cause to remove is the 0.6 ns spread of the top's own ``clk_trg`` leaves (sign-off's clock skew 0.75 ns) against port budgets that count from their mean, and the flow's port reference, which differs from sign-off's by about 0.08 ns here.

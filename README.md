@@ -6,7 +6,7 @@ Moonsnail-TRG is the shift-and-add track trigger of a UV telescope's focal-surfa
 
 The routed top of run top-route-4 (partitions merged from their GDS) is in doc/images/moonsnail_trg.png.
 
-**Status: signed off at both levels.** `signoff run` gave SIGNOFF PASS on the partition `track_partition` built by a clean `make` (run part-clean-1, 29 checks passed) and on the top `moonsnail_trg` built on that partition's views and GDS (run top-route-4, 31 checks passed, DRC and LVS clean at both levels), and the project's own checks passed on both final layouts. The top's final database had four ECO rounds, the first two before the clk_ro balance step existed; a clean `make` of the top with two rounds was not run in this session (run record "Top clock root, scan_en bound and threshold registers"). Figures come from commit 6ccedca (scripts) and those two runs, unless a row names another.
+**Status: the partition is signed off from a clean `make`; the top passed sign-off on run top-route-4, but a clean `make signoff` misses its setup by 0.046 ns, which stands open in signoff/pending.** `signoff run` gave SIGNOFF PASS on the partition `track_partition` built by a clean `make` (run part-clean-1, 29 checks passed) and on the top `moonsnail_trg` built on that partition's views and GDS (run top-route-4, 31 checks passed, DRC and LVS clean at both levels), and the project's own checks passed on both final layouts. The top's final database had four ECO rounds, the first two before the clk_ro balance step existed; a clean `make signoff`, whose top gets two rounds, missed setup by 0.046 ns at the top (below). Figures come from commit 6ccedca (scripts) and those two runs, unless a row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,9 +25,9 @@ The routed top of run top-route-4 (partitions merged from their GDS) is in doc/i
 
 ## What is closed and what is open
 
-Closed: specification, interface and register map (doc/), design review table, reference model, RTL of both levels (frozen, below), self-checking testbench, constraints of the func and shift modes at both levels, the flow from synthesis to GDS, SPEF and timing views at both levels, the ECO stage, sign-off of both levels, and the project's own checks on the final layouts (flat timing in both modes at both corners, clk_ro insertion and balance, TopMetal2 spacing, IR shares, scan shift through all 20 chains, four-state reset, floorplan targets and the withdrawn macro), each with a failing case. signoff/pending is empty.
+Closed: specification, interface and register map (doc/), design review table, reference model, RTL of both levels (frozen, below), self-checking testbench, constraints of the func and shift modes at both levels, the flow from synthesis to GDS, SPEF and timing views at both levels, the ECO stage, sign-off of the partition and of the top's run top-route-4, and the project's own checks on the final layouts (flat timing in both modes at both corners, clk_ro insertion and balance, TopMetal2 spacing, IR shares, scan shift through all 20 chains, four-state reset, floorplan targets and the withdrawn macro), each with a failing case.
 
-Open: a clean `make signoff` of the whole design in one run. The partition was rebuilt from a clean checkout (part-clean-1), but the top's signed-off layout came from stage runs with the committed scripts in a build of its own, with four ECO rounds where `make` runs two.
+Open: a clean `make signoff` of the whole design in one run. Started on commit a1bab7f, it rebuilt the partition bit for bit as part-clean-1, but its top, after the make's two ECO rounds, missed setup at sign-off by 0.046 ns on five endpoints (`pix_first` into `u_frame.gap_count[3]`, a port budget into a register clocked 0.61 ns before the mean arrival), where the flow read +0.034 ns. The signed-off top is top-route-4, whose four ECO rounds left that path at +0.057 ns. The cause to remove is the 0.6 ns spread of the top's own `clk_trg` leaves against port budgets that count from their mean (run record "Top clock root, scan_en bound and threshold registers").
 
 Known weaknesses:
 
