@@ -256,6 +256,16 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
      - 0
      - 0
      - 411,597
+   * - make-clean-1
+     - both
+     - a1bab7f, ``make signoff`` on a fresh clone; partition as part-clean-1 bit for bit
+     - top sign-off, stopped after slack failed
+     - -0.046 (top, ``pix_first`` budget)
+     - -0.19
+     - --
+     - 0
+     - not run
+     - --
 
 Records:
 
