@@ -84,3 +84,8 @@ max = 350
 [[goal]]
 figure = "bench_record_latency_cycles"
 max = 350
+
+# outline at RTL freeze: four partitions in 2 x 2 with 80 um channels, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 10860000

@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline at RTL freeze: rectangle of 1.5:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1572000
