@@ -89,7 +89,7 @@ build/%/.stamp/finish.hash: FORCE
 	@$(call refresh,flow/finish.tcl flow/gds.py $(call hooks,$*,finish) $(COMMON))
 
 build/%/.stamp/eco.hash: FORCE
-	@$(call refresh,flow/eco.tcl flow/clock_fanout.tcl flow/macro_inputs.tcl flow/gds.py $(call hooks,$*,eco) $(COMMON))
+	@$(call refresh,flow/eco.tcl flow/eco_report.tcl flow/clock_fanout.tcl flow/macro_inputs.tcl flow/gds.py $(call hooks,$*,eco) $(COMMON))
 
 build/%/1_synth.v: build/%/.stamp/synth.hash $(KIT)
 	mkdir -p build/$*/logs
@@ -123,11 +123,21 @@ $(addprefix build/%/,$(FINAL)): build/%/5_2_route.odb build/%/.stamp/finish.hash
 	$(OPENROAD) -log build/$*/logs/6_finish.log flow/finish.tcl > /dev/null
 
 # the ECO rewrites the final files in place when it repairs anything, so its
-# stamp stands for them from here on; a second round mends what the first
-# one's routing changed, and stops at once when nothing misses
+# stamp stands for them from here on; each round mends what the one before
+# changed and stops at once when nothing misses, and the result is then timed
+# at each corner and mode in a session of its own, as sign-off times it
+ECO_ROUNDS := 1 2 3
 build/%/.stamp/eco.done: $(addprefix build/%/,$(FINAL)) build/%/.stamp/eco.hash
-	$(OPENROAD_CORNERS) -log build/$*/logs/6_eco.log flow/eco.tcl > /dev/null
-	$(OPENROAD_CORNERS) -log build/$*/logs/6_eco_2.log flow/eco.tcl > /dev/null
+	rm -f build/$*/reports/eco_rounds.txt
+	for round in $(ECO_ROUNDS); do \
+	  $(LOCK) env LEVEL=$* OUT=build/$* CORNERS="slow fast" ECO_ROUND=$$round openroad -exit -no_init -threads $(THREADS) \
+	    -log build/$*/logs/6_eco_$$round.log flow/eco.tcl > /dev/null; \
+	done
+	rm -f build/$*/reports/eco_corners.txt
+	for mode in func shift; do for corner in slow typ fast; do \
+	  $(LOCK) env LEVEL=$* OUT=build/$* CORNER=$$corner MODE=$$mode openroad -exit -no_init -threads $(THREADS) \
+	    -log build/$*/logs/6_eco_report_$${mode}_$$corner.log flow/eco_report.tcl > /dev/null; \
+	done; done
 	touch $@
 
 # timing and layout views of the routed partition for the top, and of the

@@ -1,5 +1,14 @@
 source flow/common.tcl
+set round $::env(ECO_ROUND)
 read_db $out/6_final.odb
+
+# extracted parasitics ahead of the constraints, slow RC with the slow cells
+# and fast with fast: the port budgets' reference register is picked when
+# the SDC is read, and on the layout without wires it was another register
+# than sign-off's, which moved every port budget by up to 0.08 ns
+foreach scene $corners {
+  read_spef -corner $scene $out/spef/6_final_$scene.spef
+}
 set ::clock_tree_built 1
 read_constraints
 release_ports
@@ -7,18 +16,26 @@ bound_slew
 set_propagated_clock [all_clocks]
 hook eco pre
 set_dont_use $dont_use_cells
-set timing $reports/eco_timing.txt
+set timing $reports/eco_timing_$round.txt
 file delete $timing
-
-# extracted parasitics, slow RC with the slow cells and fast with fast
-foreach scene $corners {
-  read_spef -corner $scene $out/spef/6_final_$scene.spef
-}
 report_slack $timing extracted
 
+# one line a round and corner in the rounds' log
+proc eco_round_line {round note} {
+  global corners reports
+  set log [open $reports/eco_rounds.txt a]
+  foreach scene $corners {
+    puts $log [format "round %s %-5s setup wns %7.3f tns %9.3f  hold wns %7.3f tns %9.3f  slew %d cap %d fanout %d  %s" $round $scene \
+      [sta::worst_slack -corner $scene -max] [sta::total_negative_slack -corner $scene -max] \
+      [sta::worst_slack -corner $scene -min] [sta::total_negative_slack -corner $scene -min] {*}[violation_counts] $note]
+  }
+  close $log
+}
+
+# a round repairs when less than sign-off's margins is left
 set misses 0
 foreach scene $corners {
-  if {[sta::worst_slack -corner $scene -max] < 0 || [sta::worst_slack -corner $scene -min] < 0} {
+  if {[sta::worst_slack -corner $scene -max] < $eco_setup_floor || [sta::worst_slack -corner $scene -min] < $eco_hold_floor} {
     incr misses
   }
 }
@@ -28,8 +45,9 @@ foreach count [lrange [violation_counts] 0 1] {
   incr misses $count
 }
 hook eco extracted
+eco_round_line $round "extracted, $misses misses"
 if {$misses == 0} {
-  utl::info FLW 40 "no setup, hold, slew or capacitance miss, the layout stands"
+  utl::info FLW 40 "round $round: no setup, hold, slew or capacitance miss, the layout stands"
   exit
 }
 
@@ -69,7 +87,7 @@ source flow/macro_inputs.tcl
 # sizes only, since buffers placed on estimated wires and the nets routed
 # again around them lost more than they gained (run part-route-2); repair of
 # slew and capacitance would also split nets for the diodes' fanout
-repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap"
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap"
 
 # drivers over the slew or capacitance limit get the next size of their cell
 set block [ord::get_db_block]
@@ -130,9 +148,7 @@ foreach line [split $violators "\n"] {
 }
 utl::info FLW 84 "[llength $resized] drivers over the slew or capacitance limit sized up or buffered"
 
-# sign-off read up to 0.065 ns less hold slack than this stage on the same
-# layout (run part-route-3), so hold is repaired with more margin here
-repair_timing -hold -hold_margin [expr {$hold_margin + 0.07}]
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # only new and resized cells move, so that few routed nets lose their wires
 set locked {}
@@ -178,7 +194,7 @@ check_antennas -report_file $reports/eco_antennas.txt
 filler_placement $filler_cells
 check_placement -verbose
 global_connect
-set report [open $reports/eco_summary.txt w]
+set report [open $reports/eco_summary_$round.txt w]
 puts $report "nets routed again $rerouted"
 puts $report "router violations [drt::detailed_route_num_drvs]"
 close $report
@@ -198,3 +214,4 @@ foreach scene $corners {
   read_spef -corner $scene $out/spef/6_final_$scene.spef
 }
 report_slack $timing repaired
+eco_round_line $round "rerouted $rerouted nets, [drt::detailed_route_num_drvs] router violations"
