@@ -6,35 +6,35 @@ The block has three clocks that are asynchronous to each other: the trigger cloc
 Ports
 -----
 
-=====================  =====  =========  ========  ===============================================
-Port                   Dir    Clock      Edge      Function
-=====================  =====  =========  ========  ===============================================
-``clk_trg``            in                west      trigger clock, 7.142 ns
-``clk_ro``             in                west      readout clock, 10 ns
-``clk_ring``           in                north     ring clock, 50 ns
-``rst_trg_n``          in     async      west      trigger reset, active low
-``rst_ro_n``           in     async      west      readout reset, active low
-``rst_ring_n``         in     async      north     ring reset, active low
-``pix_data[63:0]``     in     clk_trg    west      eight pixels, pixel ``i`` in bits ``8i+7:8i``
-``pix_first``          in     clk_trg    west      marks word 0 of a frame
-``pix_valid``          in     clk_trg    west      word offered
-``pix_ready``          out    clk_trg    west      word accepted when high with ``pix_valid``
-``trg_data[47:0]``     out    clk_trg    north     trigger record
-``trg_valid``          out    clk_trg    north      record offered
-``trg_ready``          in     clk_trg    north     record taken when high with ``trg_valid``
-``pt_in_data[127:0]``  in     clk_ro     west      raw-frame bus of the readout block
-``pt_in_valid``        in     clk_ro     west      raw-frame word valid
-``pt_out_data[127:0]`` out    clk_ro     east      ``pt_in_data`` two ``clk_ro`` cycles later
-``pt_out_valid``       out    clk_ro     east      ``pt_in_valid`` two ``clk_ro`` cycles later
-``ring_in_data[7:0]``  in     clk_ring   north     ring byte from the previous node
-``ring_in_valid``      in     clk_ring   north     ring byte valid
-``ring_out_data[7:0]`` out    clk_ring   north     ring byte to the next node
-``ring_out_valid``     out    clk_ring   north     ring byte valid
-``scan_en``            in     test       south     scan shift enable
-``test_mode``          in     test       south     test mode: reset synchronizers bypassed, memories disabled
-``scan_in[19:0]``      in     test       south     scan chain inputs
-``scan_out[19:0]``     out    test       south     scan chain outputs
-=====================  =====  =========  ========  ===============================================
+=======================  =====  =========  ========  ===============================================
+Port                     Dir    Clock      Edge      Function
+=======================  =====  =========  ========  ===============================================
+``clk_trg``              in                west      trigger clock, 7.142 ns
+``clk_ro``               in                west      readout clock, 10 ns
+``clk_ring``             in                north     ring clock, 50 ns
+``rst_trg_n``            in     async      west      trigger reset, active low
+``rst_ro_n``             in     async      west      readout reset, active low
+``rst_ring_n``           in     async      north     ring reset, active low
+``pix_data[63:0]``       in     clk_trg    west      eight pixels, pixel ``i`` in bits ``8i+7:8i``
+``pix_first``            in     clk_trg    west      marks word 0 of a frame
+``pix_valid``            in     clk_trg    west      word offered
+``pix_ready``            out    clk_trg    west      word accepted when high with ``pix_valid``
+``trg_data[47:0]``       out    clk_trg    north     trigger record
+``trg_valid``            out    clk_trg    north      record offered
+``trg_ready``            in     clk_trg    north     record taken when high with ``trg_valid``
+``pt_in_data[127:0]``    in     clk_ro     west      raw-frame bus of the readout block
+``pt_in_valid``          in     clk_ro     west      raw-frame word valid
+``pt_out_data[127:0]``   out    clk_ro     east      ``pt_in_data`` two ``clk_ro`` cycles later
+``pt_out_valid``         out    clk_ro     east      ``pt_in_valid`` two ``clk_ro`` cycles later
+``ring_in_data[7:0]``    in     clk_ring   north     ring byte from the previous node
+``ring_in_valid``        in     clk_ring   north     ring byte valid
+``ring_out_data[7:0]``   out    clk_ring   north     ring byte to the next node
+``ring_out_valid``       out    clk_ring   north     ring byte valid
+``scan_en``              in     test       south     scan shift enable
+``test_mode``            in     test       south     test mode: reset synchronizers bypassed, memories disabled
+``scan_in[19:0]``        in     test       south     scan chain inputs
+``scan_out[19:0]``       out    test       south     scan chain outputs
+=======================  =====  =========  ========  ===============================================
 
 Pixel stream
 ~~~~~~~~~~~~
@@ -93,31 +93,38 @@ Byte    Content
 2       data: the value to write, or for a read the value returned by the addressed node
 ======  ============================================================================
 
-Every node forwards the header with the hop count decremented modulo 128. The node that receives a hop count of 0 is addressed. For a write it loads the data byte into the register at the edge that receives byte 2. For a read it forwards the register's value in place of byte 2. Bytes after the third of a run of valid bytes, and runs shorter than three bytes, are forwarded unchanged apart from the header decrement, and act on nothing. A write to a read-only or unmapped address is ignored. A read of an unmapped address returns 0.
+Every node forwards the header with the hop count decremented modulo 128 and bit 7 unchanged. The node that receives a hop count of 0 is addressed. For a write it loads the data byte into the register at the edge that receives byte 2, and forwards the byte unchanged. For a read it forwards the register's value in place of byte 2. The address byte is always forwarded unchanged. Bytes after the third of a run of valid bytes, and runs shorter than three bytes, are forwarded unchanged apart from the header decrement, and act on nothing. A write to a read-only or unmapped address is ignored. A read of an unmapped address returns 0.
+
+For example, a read of ``GAIN`` from the first node after the ring reset is sent as 0x00, 0x08 and any third byte, and leaves that node as 0x7F, 0x08, 0x12.
 
 Register map
 ~~~~~~~~~~~~
 
-Configuration registers are written into a shadow set. Writing ``APPLY`` copies the whole shadow set into the applied set at the edge that receives its data byte. Configuration exchanges fetch only the applied set, so a reload of any number of registers takes effect in one frame, complete. A read of a configuration register returns its shadow value.
+Configuration registers are written into a shadow set. Writing ``APPLY`` copies the whole shadow set into the applied set at the edge that receives its data byte, whatever the value of that byte. Configuration exchanges fetch only the applied set, so a reload of any number of registers takes effect in one frame, complete. A read of a configuration register returns its shadow value. Both sets take their reset values at the ring reset.
 
-============  ==========  ======  =======  =============================================================
-Address       Name        Bits    Default  Function
-============  ==========  ======  =======  =============================================================
-0x00          ``ID``      7:0     0x5B     block identifier, read-only
-0x08          ``GAIN``    7:0     18       threshold gain ``G``
-0x09          ``OFF_LO``  7:0     40       threshold offset ``OFF`` bits 7:0
-0x0A          ``OFF_HI``  3:0     0        threshold offset ``OFF`` bits 11:8
-0x0B          ``ALPHA``   3:0     3        background time constant ``alpha``
-0x0F          ``APPLY``   --      --       write-only: shadow set to applied set; reads 0
-0x10 + p      ``VY<p>``   5:0     0        vertical rate of partition ``p`` (0 to 3), signed
-0x20 + h      ``VX<h>``   5:0     0        horizontal rate of hypothesis ``h = p * LANES + l``, signed
-0x40          ``FRAMES0`` 7:0     0        frame number bits 7:0 (status)
-0x41          ``FRAMES1`` 3:0     0        frame number bits 11:8 (status)
-0x42          ``ERRORS``  7:0     0        framing errors since the trigger reset, saturating at 255 (status)
-0x43          ``STATE``   1:0     0        bit 0: a configuration exchange has completed since the trigger reset; bit 1: history depth is 18 (status)
-============  ==========  ======  =======  =============================================================
+=============  ===========  ======  ======  ====  ==========================================================
+Address        Register     Access  Reset   Bits  Field
+=============  ===========  ======  ======  ====  ==========================================================
+0x00           ``ID``       RO      0x5B    7:0   block identifier
+0x08           ``GAIN``     RW      0x12    7:0   threshold gain ``G``
+0x09           ``OFF_LO``   RW      0x28    7:0   threshold offset ``OFF``, bits 7:0
+0x0A           ``OFF_HI``   RW      0x0     3:0   threshold offset ``OFF``, bits 11:8
+0x0B           ``ALPHA``    RW      0x3     3:0   background time constant ``alpha``
+0x0F           ``APPLY``    WO      --      --    none, a write of any value copies the shadow set into the applied set
+0x10 to 0x13   ``VY<p>``    RW      0x00    5:0   vertical rate ``vy`` of partition ``p``, signed
+0x20 to 0x2B   ``VX<h>``    RW      0x00    5:0   horizontal rate ``vx`` of hypothesis ``h``, signed
+0x40           ``FRAMES0``  RO      --      7:0   frame number, bits 7:0
+0x41           ``FRAMES1``  RO      --      3:0   frame number, bits 11:8
+0x42           ``ERRORS``   RO      --      7:0   framing errors since the trigger reset, saturating at 255
+0x43           ``STATE``    RO      --      0     a configuration exchange has completed since the trigger reset
+0x43           ``STATE``    RO      --      1     the history depth is 18
+=============  ===========  ======  ======  ====  ==========================================================
 
-Unused bits read 0. ``FRAMES0`` and ``FRAMES1`` hold the number of frames committed since the trigger reset, modulo 4096. Status registers (0x40 to 0x43) are read-only and come from the ring domain's status copy, which the status exchange refreshes continuously, so a read returns a snapshot at most a few microseconds old. The status copy has no reset. Until the first status exchange after power-up has completed (eight ``clk_ring`` cycles after both resets are released), a status read returns an undefined value. The applied set and the shadow set take their defaults at the ring reset.
+RW registers are read and written, RO registers are read-only and ``APPLY`` is write-only (it reads 0). Bits outside the listed fields read 0 and are ignored on a write, so a rate reads back with bits 7:6 at 0, not sign-extended. ``VY<p>`` is at 0x10 + ``p`` for partition ``u_part<p>`` (``p`` = 0 to 3). ``VX<h>`` is at 0x20 + ``h``, where ``h = p * LANES + l`` is the hypothesis of lane ``l`` in ``u_part<p>``. ``OFF`` is 40 at reset.
+
+The status registers (0x40 to 0x43) are read from the ring domain's status copy. The status exchange refreshes that copy every six ``clk_ring`` cycles while the trigger domain is out of reset, so a read returns values at most 450 ns old. ``FRAMES0`` and ``FRAMES1`` hold the number of frames committed since the trigger reset, modulo 4096. The status copy has no reset, and the ring reset leaves it as it is. The trigger reset clears the status at its source, and the first status exchange that completes after the trigger reset is released brings the cleared values to the ring side. Until the first status exchange after power-up has completed (eight ``clk_ring`` cycles after both resets are released), a status read returns an undefined value.
+
+The register table is compared with the RTL by ``scripts/check_register_map.py``.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -139,31 +146,31 @@ Partition ports
 
 ``track_partition`` is one hardened block, instantiated as ``u_part0`` to ``u_part3``. Every port is registered at the partition boundary. All ports are on ``clk_trg``.
 
-=========================  =====  ==========================================================
-Port                       Dir    Function
-=========================  =====  ==========================================================
-``clk_trg``                in     trigger clock
-``rst_n``                  in     synchronous reset from the top, active low
-``fw_valid``               in     frame write
-``fw_addr[9:0]``           in     ``{slot[4:0], row[3:0], half}``, half 0 left, 1 right
-``fw_data[63:0]``          in     eight pixels
-``rd_start``               in     read start strobe, one cycle
-``rd_slot[4:0]``           in     slot of the frame just committed
-``rd_depth[4:0]``          in     history depth, 1 to 18
-``thr_valid``              in     threshold row strobe
-``thr_row[3:0]``           in     row of the thresholds
-``thr_data[207:0]``        in     16 thresholds of 13 bits, column ``x`` in bits ``13x+12:13x``
-``cfg_valid``              in     rate write into the pending copy
-``cfg_addr[2:0]``          in     0 for ``vy``, ``1 + l`` for ``vx`` of lane ``l``
-``cfg_data[5:0]``          in     rate, signed
-``res_valid``              out    row result, one cycle per row
-``res_row[3:0]``           out    row
-``res_count[6:0]``         out    flagged sums of the row over all lanes
-``res_lane``               out    lane of the strongest flag, ``$clog2(LANES)`` bits (2 for three lanes)
-``res_column[3:0]``        out    column of the strongest flag
-``res_sum[12:0]``          out    its sum
-``res_excess[12:0]``       out    its excess; lane, column, sum and excess are 0 when the count is 0
-``scan_en``, ``test_mode`` in     test controls
-``scan_in[3:0]``           in     scan chain inputs
-``scan_out[3:0]``          out    scan chain outputs
-=========================  =====  ==========================================================
+===========================  =====  ==========================================================
+Port                         Dir    Function
+===========================  =====  ==========================================================
+``clk_trg``                  in     trigger clock
+``rst_n``                    in     synchronous reset from the top, active low
+``fw_valid``                 in     frame write
+``fw_addr[9:0]``             in     ``{slot[4:0], row[3:0], half}``, half 0 left, 1 right
+``fw_data[63:0]``            in     eight pixels
+``rd_start``                 in     read start strobe, one cycle
+``rd_slot[4:0]``             in     slot of the frame just committed
+``rd_depth[4:0]``            in     history depth, 1 to 18
+``thr_valid``                in     threshold row strobe
+``thr_row[3:0]``             in     row of the thresholds
+``thr_data[207:0]``          in     16 thresholds of 13 bits, column ``x`` in bits ``13x+12:13x``
+``cfg_valid``                in     rate write into the pending copy
+``cfg_addr[2:0]``            in     0 for ``vy``, ``1 + l`` for ``vx`` of lane ``l``
+``cfg_data[5:0]``            in     rate, signed
+``res_valid``                out    row result, one cycle per row
+``res_row[3:0]``             out    row
+``res_count[6:0]``           out    flagged sums of the row over all lanes
+``res_lane``                 out    lane of the strongest flag, ``$clog2(LANES)`` bits (2 for three lanes)
+``res_column[3:0]``          out    column of the strongest flag
+``res_sum[12:0]``            out    its sum
+``res_excess[12:0]``         out    its excess; lane, column, sum and excess are 0 when the count is 0
+``scan_en``, ``test_mode``   in     test controls
+``scan_in[3:0]``             in     scan chain inputs
+``scan_out[3:0]``            out    scan chain outputs
+===========================  =====  ==========================================================

@@ -33,6 +33,17 @@ TCL
   openroad -exit -no_init "$scratch/edit.tcl" > "$scratch/edit.log" 2>&1
 }
 
+# register map of the interface document against the RTL, which needs no database
+for case in tests/cases/docs_register_map_*.rst; do
+  expect_failure "$(basename "$case" .rst)" python3 scripts/check_register_map.py "$case"
+done
+if python3 scripts/check_register_map.py doc/interface.rst > "$scratch/register_map.log" 2>&1; then
+  echo "ok   register_map: $(tail -1 "$scratch/register_map.log")"
+else
+  echo "FAIL register_map: $(grep -m 1 '^FAIL' "$scratch/register_map.log" | cut -c1-100)"
+  failures=$((failures + 1))
+fi
+
 if [ ! -f "$good_db" ]; then
   echo "test_checks: FAIL ($good_db is missing)"
   exit 1
