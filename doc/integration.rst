@@ -1,7 +1,7 @@
 Moonsnail-TRG integration notes
 ===============================
 
-The block is handed over as two levels. ``track_partition`` is hardened once and placed four times in the top, ``moonsnail_trg``, which also holds the top's own logic, the two background memories and the pass-through stages. This document derives the floorplan, the power grid and the clocking from the measured netlists, and lists what an integrator receives. Sizes come from the flow's scripts, which compute them from the netlist, so the figures below are those of the run named with them.
+The block is handed over as two levels. ``track_partition`` is hardened once and placed four times in the top, ``moonsnail_trg``, which also holds the top's own logic, the two background memories and the pass-through stages. This document derives the floorplan, the power grid and the clocking from the measured netlists, and lists what an integrator receives and what the block expects at its pins. Sizes come from the flow's scripts, which compute them from the netlist, so the figures below are those of the run named with them.
 
 Partition floorplan
 -------------------
@@ -12,7 +12,7 @@ The memories form a column on the west edge. From north they are the left bank's
 
 The two channels are therefore not equal. The south channel is 100 um, enough for the right bank's read registers, and the north channel takes the rest of the height, 1,005.5 - 4 x 118.8 - 5 - 100 = 425.4 um. This moves the middle pair of memories to the south, so the lanes and the sequencer form one connected region north and east of it, and only the right bank's read path lies south of it. Its row register, bank mux and write registers are placed just east of the south channel's mouth. With equal channels of 245 um the placer filled both with lane logic and the first global route overflowed by 60,842 (run record "Partition congestion at global route").
 
-The three lanes fill the 720 um east of the memories. All partition pins are on the east edge, on Metal3 and Metal5, where the lanes and the sequencer sit, and face a band of the top.
+The three lanes fill the 720 um east of the memories. All partition pins are on the east edge, where the lanes and the sequencer sit, and face a band of the top.
 
 Top floorplan
 -------------
@@ -44,7 +44,28 @@ north     ``trg_*``, ``ring_*``, ``clk_ring``, ``rst_ring_n``, within the west b
 south     ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
 ========  =============================================================================
 
-Signals use Metal1 to Metal5 at both levels, and pins are on Metal3 and Metal5 (Metal2 and Metal4 on the north and south edges).
+The west pins lie between 1,011.8 and 2,299.5 um from the south edge, north of the background memories, and the east pins between 1,044.5 and 1,152.1 um, on the line of the horizontal channel. The north pins lie between 184.8 and 1,001.8 um from the west edge, over the west band. ``scan_en`` and ``test_mode`` are placed by script on the south edge at the centre line of the vertical channel, where their trees divide between the west and east halves. The scan chain pins spread along the south edge. Figures are those of run make-clean-1.
+
+The pin placer may use Metal3 and Metal5 for pins on the west and east edges at both levels, and Metal2 and Metal4 on the top's north and south edges. It used only the lower layer: every partition pin is on Metal3, and the top's pins are on Metal3 on the west and east edges and on Metal2 on the north and south edges. The partition's 365 pins all lie on its east edge, between 2.1 and 967.3 um from its south edge. The position and layer of every pin at both levels are given in section Pin tables.
+
+Routing layers
+--------------
+
+Signals are routed on Metal2 to Metal5 at both levels, and Metal1 carries only the cells' pins and supply rails, which keeps the specification's limit of Metal1 to Metal5 for signals.
+
+=============  ======================================  ======================================================
+Layer          ``track_partition``                     ``moonsnail_trg``
+=============  ======================================  ======================================================
+Metal1         cell pins, supply rails                 cell pins, supply rails
+Metal2         signals                                 signals, pins on the north and south edges
+Metal3         signals, every pin                      signals, pins on the west and east edges
+Metal4         signals, SRAM supply pins               signals, SRAM supply pins
+Metal5         signals, grid over the SRAMs            signals, grid over the background SRAMs
+TopMetal1      grid, supply pins                       grid
+TopMetal2      unused                                  grid, supply pins
+=============  ======================================  ======================================================
+
+The SRAMs block Metal1 to Metal4 over their area. The partition's abstract obstructs Metal1 to TopMetal1 over the whole block, so nothing of the top crosses a partition but its grid on TopMetal2. Over the top, every layer from Metal1 to TopMetal2 is in use, TopMetal2 by the grid alone.
 
 Power grid
 ----------
@@ -53,6 +74,11 @@ The partition's grid uses Metal5 and TopMetal1, and its supply pins are the TopM
 
 The static IR-drop limit of 3% per rail is shared out as 2.0% inside the partition and 1.0% in the top, since the drops add.
 
+IR drop share of the chip
+-------------------------
+
+Each level's static IR drop is computed from its own supply pins, the TopMetal1 straps of the partition and the TopMetal2 straps of the top. The limit of 3% per rail is shared out between the two levels in full (section Power grid), so none of it is left for the chip. The drop of the chip's grid up to the top's TopMetal2 pins adds to the block's and must come from the chip's own budget. As built, the block uses 0.54% of its 3% (partition 0.15% in run part-clean-1, top 0.39% in run top-route-4).
+
 Clocks and resets
 -----------------
 
@@ -60,26 +86,142 @@ Clocks and resets
 
 Each reset is synchronized in its own domain. The partitions' synchronous reset is asserted with the top's trigger reset and released through the same register depth to all four.
 
-Scan
-----
+Reset lengths and blind windows
+-------------------------------
 
-Scan is full, with each chain in one clock domain, so no lockup latches are needed. Chains are stitched by location after global placement.
+Each reset pin is asserted asynchronously and released through two synchronizer stages on its own clock, so the release needs no timing against that clock. The block expects the following at its reset pins, as given in Moonsnail-TRG specification, section Resets.
 
-=========  ===============  =================================
-Chains     Clock            Flops (run part-place-3 and top-place-1)
-=========  ===============  =================================
-0 to 15    ``clk_trg``      four per partition, 816 to 819 each
-16, 17     ``clk_trg``      top, about 1,090 each
-18         ``clk_ring``     ring node and registers, 411
-19         ``clk_ro``       pass-through stages, 260
-=========  ===============  =================================
+================  ================================  ===============================================================================
+Pin               Minimum low time                  After the pin rises
+================  ================================  ===============================================================================
+``rst_trg_n``     200 ns (28 edges of ``clk_trg``)  ``pix_ready`` and ``trg_valid`` are low at the first two ``clk_trg`` edges, and ``pix_ready`` stays low until the first configuration exchange has completed
+``rst_ring_n``    100 ns (2 edges of ``clk_ring``)  ``ring_in_*`` is ignored at the first two ``clk_ring`` edges and accepted from the third
+``rst_ro_n``      20 ns (2 edges of ``clk_ro``)     ``pt_in_*`` is ignored at the first two ``clk_ro`` edges and accepted from the third
+================  ================================  ===============================================================================
+
+``ring_in_*`` and ``pt_in_*`` have no ready, so the sender must wait for the third edge itself. A byte or word sent earlier is lost without notice. ``clk_trg`` and ``clk_ring`` must both run while either of their resets is low, because each minimum length lets the other domain see the handshake's acknowledge fall. The resets may be asserted and released in any order. In test mode the synchronizers are bypassed and the pins act directly on the registers.
+
+Timing constraints
+------------------
+
+=============================================  ==========  ===================================================
+File                                           Mode        Used for
+=============================================  ==========  ===================================================
+``constraints/track_partition_func.sdc``       functional  the partition alone, and its timing views
+``constraints/track_partition_shift.sdc``      scan shift  the partition alone
+``constraints/moonsnail_trg_func.sdc``         functional  the top, with the partition's views or netlist
+``constraints/moonsnail_trg_shift.sdc``        scan shift  the top, with the partition's views or netlist
+=============================================  ==========  ===================================================
+
+The functional mode holds ``test_mode`` at 0, and the scan shift mode holds ``scan_en`` and ``test_mode`` at 1 with every clock at 40 ns (25 MHz). Both modes take 5% on-chip variation on cell and net delays and a hold uncertainty of 50 ps. The setup uncertainty is 3% of the period in the functional mode (0.215 ns on ``clk_trg``, 0.30 ns on ``clk_ro``, 1.5 ns on ``clk_ring``) and 1.2 ns in the shift mode. Every input is driven by ``sg13g2_buf_4`` and every output is loaded with 15 fF.
+
+Port budgets count from the mean arrival of the port's clock at the level's own registers once the clock tree is built, and from the ideal clock before. The SDCs take that reference from ``at_mean_arrival``, which the installed sign-off command provides in ``/opt/signoff/sdc.tcl``, so a timing run outside this project needs that file or an equal reference. The partition's SDCs leave out the driving cells when ``timing_view`` is set, because the view writer would fold the clock driver into every arc.
+
+The top's timing exceptions are 7.0 ns bounds with the hold check removed, each with its reason in the SDC. They apply from the three reset pins, from ``scan_en`` in the functional mode, and on the request, acknowledge and holding registers of the two clock-crossing handshakes in both modes.
+
+Port budgets
+------------
+
+Each budget below is the maximum input or output delay outside the top, against the port's own clock. The minimum delay is 0 on every budgeted port.
+
+================================================  ============  ============  ============
+Ports                                             Clock         Functional    Scan shift
+================================================  ============  ============  ============
+``pix_data``, ``pix_first``, ``pix_valid``        ``clk_trg``   3.2 ns in     10.0 ns in
+``pix_ready``                                     ``clk_trg``   3.2 ns out    10.0 ns out
+``trg_ready``                                     ``clk_trg``   2.9 ns in     10.0 ns in
+``trg_data``, ``trg_valid``                       ``clk_trg``   2.9 ns out    10.0 ns out
+``pt_in_data``, ``pt_in_valid``                   ``clk_ro``    5.0 ns in     10.0 ns in
+``pt_out_data``, ``pt_out_valid``                 ``clk_ro``    5.0 ns out    10.0 ns out
+``ring_in_data``, ``ring_in_valid``               ``clk_ring``  20.0 ns in    10.0 ns in
+``ring_out_data``, ``ring_out_valid``             ``clk_ring``  20.0 ns out   10.0 ns out
+``scan_in[17:0]``, ``scan_out[17:0]``             ``clk_trg``   1.786 ns      10.0 ns
+``scan_in[18]``, ``scan_out[18]``                 ``clk_ring``  12.5 ns       10.0 ns
+``scan_in[19]``, ``scan_out[19]``                 ``clk_ro``    2.5 ns        10.0 ns
+``rst_trg_n``, ``rst_ro_n``, ``rst_ring_n``       none          7.0 ns bound  7.0 ns bound
+``scan_en``                                       none          7.0 ns bound  held at 1
+``test_mode``                                     none          held at 0     held at 1
+================================================  ============  ============  ============
+
+The scan ports take a quarter of their clock's period in the functional mode, and every port takes a quarter of the 40 ns period in the shift mode. A 7.0 ns bound limits every path from the pin to a register to 7.0 ns, clock latency left out, without a hold check.
 
 Partition boundary budgets
 --------------------------
 
-Every partition port is registered at the partition boundary. The partition is timed with 2.5 ns of input and output delay on every port, driven by ``sg13g2_buf_4`` and loaded with 15 fF, which leaves the top about 2.5 ns for the wire from its pipe register to the partition pin. ``scan_en`` is the exception: it fans out to every scan flop, so the partition takes 4.0 ns of input delay for it and keeps 2.9 ns for its own tree. At the top, ``scan_en`` reaches the registers of all three clocks and is static in the functional mode, so it is bounded like the resets: every path from the pin, into the partitions too, must arrive within 7.0 ns, clock latency left out, and it has no budget on a clock edge. A budget on ``clk_trg`` would count that clock's latency at the top's registers (about 5.4 ns, since they wait for the partitions' trees) as part of the delay into the ``clk_ro`` and ``clk_ring`` registers. ``test_mode`` is static and held low in the functional mode.
+Every partition port is registered at the partition boundary. In the functional mode the partition is timed with 2.5 ns of input and output delay on every port against ``clk_trg``, driven by ``sg13g2_buf_4`` and loaded with 15 fF, which leaves the top about 2.5 ns for the wire from its pipe register to the partition pin. In the scan shift mode every port has 10.0 ns against ``clk_trg`` at 40 ns.
+
+``scan_en`` is the exception. It fans out to every scan flop, so the functional SDC gives it 4.0 ns of input delay and keeps 2.9 ns for the partition's own tree. The same SDC also holds ``scan_en`` at 0, and the shift SDC holds it at 1, so that budget times no path and the partition's timing views have no arc for the pin.
+
+At the top, ``scan_en`` reaches the registers of all three clocks and is static in the functional mode, so it is bounded like the resets: every path from the pin must arrive within 7.0 ns, clock latency left out, and it has no budget on a clock edge. A budget on ``clk_trg`` would count that clock's latency at the top's registers (about 5.4 ns, since they wait for the partitions' trees) as part of the delay into the ``clk_ro`` and ``clk_ring`` registers. Into a partition, the bound ends at the partition's ``scan_en`` pin, because the views have no arc beyond it. ``test_mode`` is static and held low in the functional mode.
+
+Scan
+----
+
+Scan is full, with each chain in one clock domain, so no lockup latches are needed. Chains are stitched by location after global placement, and chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. Chain ``c`` of ``u_part<p>`` is chain ``4p + c`` of the top.
+
+=========  ===============  =========================================
+Chains     Clock            Flops per chain (run make-clean-1)
+=========  ===============  =========================================
+0 to 15    ``clk_trg``      four per partition, 819, 819, 819 and 816
+16, 17     ``clk_trg``      top, 1,054 each
+18         ``clk_ring``     ring node and registers, 411
+19         ``clk_ro``       pass-through stages, 260
+=========  ===============  =========================================
+
+The chains are shifted with ``scan_en`` and ``test_mode`` at 1 and every clock at 25 MHz. ``test_mode`` at 1 bypasses the three reset synchronizers, so the reset pins act directly on the registers and must stay high while the chains shift. It also disables every SRAM (``A_MEN`` at 0). In the functional mode ``test_mode`` must be tied low. A shift through every chain of both levels' final netlists was simulated with ``make check-scan-shift`` on run make-clean-1 and passed. Capture has not been simulated and no test pattern generation has been run (section Known weaknesses).
 
 Hand-off
 --------
 
-``make`` builds, for both levels, the routed database, GDS, LEF, Liberty (slow, typical and fast, each written in a session with that corner alone), the final netlist, SPEF per corner and the SDC of each mode. The register map is in Moonsnail-TRG interface, section Register map.
+``make`` builds the following for each level. Liberty views are written for the slow, typical and fast corners, each in a session with that corner alone.
+
+=====================  ====================================================  ===================================================
+Item                   ``track_partition``                                   ``moonsnail_trg``
+=====================  ====================================================  ===================================================
+routed database        ``build/track_partition/6_final.odb``                 ``build/moonsnail_trg/6_final.odb``
+GDS                    ``build/track_partition/6_final.gds``                 ``build/moonsnail_trg/6_final.gds``
+netlist, DEF           ``build/track_partition/6_final.{v,def}``             ``build/moonsnail_trg/6_final.{v,def}``
+SPEF per corner        ``build/track_partition/spef/6_final_<corner>.spef``  ``build/moonsnail_trg/spef/6_final_<corner>.spef``
+LEF                    ``build/track_partition/views/track_partition.lef``   not built
+Liberty per corner     ``build/track_partition/views/``                      not built
+SDC per mode           ``constraints/track_partition_<mode>.sdc``            ``constraints/moonsnail_trg_<mode>.sdc``
+=====================  ====================================================  ===================================================
+
+The register map is in Moonsnail-TRG interface, section Register map. The top that passed sign-off is that of run top-route-4, and a clean build gives the top of run make-clean-1 (section Known weaknesses).
+
+Known weaknesses
+----------------
+
+* The top has not been signed off from one clean build. A clean ``make signoff`` (run make-clean-1) rebuilt the partition bit for bit as run part-clean-1, but its top missed setup by 0.046 ns on five endpoints (``pix_first`` into ``u_frame.gap_count[3]``), where the top of run top-route-4 passed at +0.057 ns after four ECO rounds. The cause is the 0.6 ns spread of the top's own ``clk_trg`` leaves against port budgets that count from their mean (run record "Top clock root, scan_en bound and threshold registers"). The miss stands in the sign-off pending list.
+* The partition's ``scan_en`` tree is timed in neither mode, and the top's 7.0 ns bound ends at the partitions' ``scan_en`` pins (section Partition boundary budgets).
+* The SDCs need the sign-off command's helper file for their port budgets (section Timing constraints).
+* The top's flow reads placement parasitics that miss the detours round the background SRAMs, so the threshold unit's product registers are placed by the floorplan over the upper SRAM's east end.
+* Four control mutants survive in the sign-off samples, two at each level. The bars are met, but two of them were argued to change no port without a proof, and two were not examined.
+* OpenSTA counts antenna diodes as loads, so the flow's own reports show fanout misses (66 in the partition) that sign-off does not count.
+
+The following was not checked:
+
+* scan capture and test coverage, since only the shift through every chain is simulated and the functional bench does not exercise scan or test mode
+* the chip's grid and clocks, that is the drop of the chip's grid up to the top's supply pins and the arrival of the chip's clocks against the block's own mean arrival, from which the port budgets count
+* the frame-number wrap (over 4,096 frames) in the twelve bench runs of sign-off, which a separate bench run of about 60 s and an assertion on the slot sequence cover instead
+* the design's assertions before the first reset, which the bench holds off because sign-off's netlist runs start from random states
+* the top's abstract, since no LEF or Liberty of the top is built (its pin table comes from its DEF)
+
+Pin tables
+----------
+
+Both tables are generated by ``scripts/pin_table.py``, which reads a LEF or the pins of a DEF. Positions are pin centres from the lower left corner of the die, in um, with each pin's edge and layer, first for every bus and then for every pin.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+The partition's table is generated from its abstract of run make-clean-1 (``build/track_partition/views/track_partition.lef``), a rebuild of run part-clean-1 that is equal bit for bit. The orientations of the four instances are given in section Top floorplan. In ``u_part2`` (R180) and ``u_part3`` (MX) a pin at ``y`` lies at 1,028.160 - ``y`` um from the partition's south edge.
+
+.. include:: pins_track_partition.rst
+
+Top pins
+~~~~~~~~
+
+No LEF of the top is built, so the top's table is generated from the pins of its final DEF of run make-clean-1 (``build/moonsnail_trg/6_final.def``). The script reads the top's LEF in the same way once one is built.
+
+.. include:: pins_moonsnail_trg.rst
