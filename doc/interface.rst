@@ -122,7 +122,7 @@ Address        Register     Access  Reset   Bits  Field
 
 RW registers are read and written, RO registers are read-only and ``APPLY`` is write-only (it reads 0). Bits outside the listed fields read 0 and are ignored on a write, so a rate reads back with bits 7:6 at 0, not sign-extended. ``VY<p>`` is at 0x10 + ``p`` for partition ``u_part<p>`` (``p`` = 0 to 3). ``VX<h>`` is at 0x20 + ``h``, where ``h = p * LANES + l`` is the hypothesis of lane ``l`` in ``u_part<p>``. ``OFF`` is 40 at reset.
 
-The status registers (0x40 to 0x43) are read from the ring domain's status copy. The status exchange refreshes that copy every six ``clk_ring`` cycles while the trigger domain is out of reset, so a read returns values at most 450 ns old. ``FRAMES0`` and ``FRAMES1`` hold the number of frames committed since the trigger reset, modulo 4096. The status copy has no reset, and the ring reset leaves it as it is. The trigger reset clears the status at its source, and the first status exchange that completes after the trigger reset is released brings the cleared values to the ring side. Until the first status exchange after power-up has completed (eight ``clk_ring`` cycles after both resets are released), a status read returns an undefined value.
+The status registers (0x40 to 0x43) are read from the ring domain's status copy. While the trigger domain is out of reset, the status exchange refreshes that copy every six ``clk_ring`` cycles (three from a request to the copy, three from the copy to the next request), so a read returns values at most nine ``clk_ring`` cycles (450 ns) old. ``FRAMES0`` and ``FRAMES1`` hold the number of frames committed since the trigger reset, modulo 4096. The status copy has no reset, and the ring reset leaves it as it is. The trigger reset clears the status at its source, and the first status exchange that completes after the trigger reset is released brings the cleared values to the ring side. Until the first status exchange after power-up has completed (eight ``clk_ring`` cycles after both resets are released), a status read returns an undefined value.
 
 The register table is compared with the RTL by ``scripts/check_register_map.py``.
 
