@@ -218,13 +218,14 @@ proc write_final {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/spef/6_final_typ.spef
-  # the corners scale the nominal rules by 1.12 and 0.88, as sign-off does,
-  # since with 1.11 one SRAM data pin passed here and missed its slew limit
-  # there by 3 ps (run part-route-4)
-  adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
+  # the corners scale the nominal capacitance by 1.12 and 0.88 and keep the
+  # resistance, as sign-off does; each factor counts from the nominal
+  # extraction, so the fast files had 0.79 of it on both before, and hold
+  # at the fast corner read 0.07 ns better here than at sign-off
+  # (make-clean-1)
+  adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
   write_spef $out/spef/6_final_slow.spef
-  set factor [expr {0.88 / 1.12}]
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
   write_spef $out/spef/6_final_fast.spef
 
   # layout of the kit's cells, the SRAMs and the hardened blocks

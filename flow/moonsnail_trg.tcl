@@ -105,17 +105,29 @@ set clock_ro_leaf_buffer sg13g2_buf_8
 # before the ECO puts this buffer ahead of the earlier stage's tap
 set clock_ro_balance_limit 0.10
 set clock_ro_trim_buffer sg13g2_buf_2
-# clk_trg by hand too, with taps over at most this many gates and ungated
-# pins, at most this many registers to a clock gate or its copy, and no such
-# group wider than this in um
+# an ungated clk_ro register's branch is trimmed towards the latest branch
+# less this allowance
+set clock_ro_trim_allowance 0.05
+# clk_trg by hand too, with taps over at most this many gates and stand-ins,
+# at most this many registers to a clock gate, its copy or a stand-in, and
+# no such group wider than this in um
 set clock_trg_repeat 800.0
 set clock_trg_trunk_buffer sg13g2_buf_16
 set clock_trg_tap_buffer sg13g2_buf_16
 set clock_trg_leaf_buffer sg13g2_buf_8
+# in place of a clock gate over ungated registers, about as slow as the gate
+set clock_trg_stand_in_buffer sg13g2_buf_1
 set clock_region_size 8
 set clock_gate_size 64
 set clock_region_span 250.0
 # cells that delay an early branch, with a first guess of their delay, and
 # the spread of mean arrival left between branches, in ns
 set clock_pad_cells {sg13g2_dlygate4sd3_1 0.8 sg13g2_buf_2 0.15}
-set clock_pad_tolerance 0.10
+set clock_pad_tolerance 0.05
+# on the extracted layout, a clk_trg branch more than the limit before the
+# target, which lies the allowance below the latest branch, is delayed by
+# these cells, each with its delay into a gate or buffer input at the slow
+# corner
+set clock_trg_balance_limit 0.05
+set clock_trg_trim_allowance 0.08
+set clock_trg_trim_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.32 sg13g2_dlygate4sd1_1 0.23 sg13g2_buf_2 0.12}

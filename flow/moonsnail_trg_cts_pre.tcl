@@ -55,11 +55,53 @@ proc around {x0 y0 x1 y1} {
   return [list $x0 $y0 $x0 $line_y $x1 $line_y $x1 $y1]
 }
 
+# taps cut into groups at the widest gap between neighbours where that gap
+# is a quarter of the spread or more, else at the count's share, so that a
+# group never holds taps of two bands and its centre lies between them
+proc clock_split {loads count} {
+  if {$count <= 1 || [llength $loads] <= 1} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex $load 1]
+    lappend ys [lindex $load 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set widest 0
+  set gap_cut 0
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set gap_cut $index
+    }
+  }
+  if {$widest * 4 >= max($width, $height)} {
+    set cut $gap_cut
+    set first_count [expr {max(1, min($count - 1, round(double($count) * $cut / [llength $sorted])))}]
+  } else {
+    set first_count [expr {$count / 2}]
+    set cut [expr {[llength $sorted] * $first_count / $count}]
+  }
+  return [concat [clock_split [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
+    [clock_split [lrange $sorted $cut end] [expr {$count - $first_count}]]]
+}
+
 # repeated runs from a driver to every tap, through group centres when there
 # are more than eight; a long run starts with a repeater beside its driver
 proc clock_spread {prefix master repeat net x y taps} {
   if {[llength $taps] > 8} {
-    set groups [clock_groups $taps 8]
+    set groups {}
+    foreach group [clock_split $taps 8] {
+      if {[llength $group]} {
+        lappend groups $group
+      }
+    }
   } else {
     set groups {}
     foreach tap $taps {
@@ -106,6 +148,20 @@ if {[regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+
   set partition_latency [expr {($max_rise + $max_fall) / 2}]
 }
 
+# one level of leaf buffers under a gate or its stand-in, however few the
+# registers, so that every register of the top sits at the same depth
+proc clock_leaves {prefix master loads net} {
+  set count [expr {int(ceil([llength $loads] / 8.0))}]
+  foreach group [clock_groups $loads $count] {
+    lassign [clock_centre $group] x y
+    set leaf [clock_buffer $prefix $master $x $y $net]
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $leaf
+    }
+  }
+}
+
 # groups cut in halves until each is at most so many and so wide
 proc clock_regions {loads size} {
   global clock_region_span dbu
@@ -126,13 +182,14 @@ proc clock_regions {loads size} {
 # each partition and each SRAM has a tap of its own beside its pin, and both
 # are given the partitions' latency: an SRAM is then clocked that much ahead
 # of the registers, which leaves its read, the longer part of its cycle,
-# that much more time; each clock gate takes
-# a copy beside every further group of its registers, so that no gate drives
-# a wide or deep tree, with a balanced tree below each
+# that much more time; each clock gate takes a copy beside every further
+# group of its registers, so that no gate drives a wide tree, and below
+# every gate and copy lie the same two buffer levels
 set taps {}
 set partition_taps {}
 set latencies {}
 set top_loads {}
+set ungated {}
 set copies 0
 foreach load [clock_loads $trg_root] {
   set inst [[lindex $load 0] getInst]
@@ -149,7 +206,7 @@ foreach load [clock_loads $trg_root] {
   }
   set output [$inst findITerm GCLK]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    lappend top_loads [concat $load [list ungated]]
+    lappend ungated $load
     continue
   }
   set first 1
@@ -188,32 +245,28 @@ foreach load [clock_loads $trg_root] {
     # the kit's only clock gate is of size 1, so it drives one buffer beside
     # it and never the registers' wires
     set drive_net [clock_buffer clk_trg $clock_trg_leaf_buffer $x $y [[$copy findITerm GCLK] getNet]]
-    clock_fanout clk_trg $clock_trg_leaf_buffer $registers $drive_net
-    lappend top_loads [list [$copy findITerm CLK] $x $y gate]
+    clock_leaves clk_trg $clock_trg_leaf_buffer $registers $drive_net
+    lappend top_loads [list [$copy findITerm CLK] $x $y]
   }
 }
 
-# taps over the gates and the ungated pins; the ungated pins of a tap hang
-# from a buffer that stands where a gate would, so that they take one chain
-# of delay cells at most
+# ungated registers in groups like a gate's, each under a small buffer that
+# stands where a gate would and drives the same two buffer levels
+foreach registers [clock_regions $ungated $clock_gate_size] {
+  lassign [clock_centre $registers] x y
+  set stand_in [clock_buffer clk_trg_stand $clock_trg_stand_in_buffer $x $y $trg_root]
+  set stand_in_pin [[[lindex [$stand_in getITerms] 0] getInst] findITerm A]
+  set drive_net [clock_buffer clk_trg $clock_trg_leaf_buffer $x $y $stand_in]
+  clock_leaves clk_trg $clock_trg_leaf_buffer $registers $drive_net
+  lappend top_loads [list $stand_in_pin $x $y]
+}
+
+# taps over at most eight gates and stand-ins each
 foreach region [clock_regions $top_loads $clock_region_size] {
   set tap_loads {}
-  set ungated {}
   foreach load $region {
     [lindex $load 0] disconnect
-    if {[lindex $load 3] eq "ungated"} {
-      lappend ungated [lrange $load 0 2]
-    } else {
-      lappend tap_loads [lrange $load 0 2]
-    }
-  }
-  if {[llength $ungated]} {
-    lassign [clock_centre $ungated] x y
-    set stand_in [clock_buffer clk_trg $clock_trg_leaf_buffer $x $y $trg_root]
-    set stand_in_pin [[[lindex [$stand_in getITerms] 0] getInst] findITerm A]
-    $stand_in_pin disconnect
-    clock_fanout clk_trg $clock_trg_leaf_buffer $ungated $stand_in
-    lappend tap_loads [list $stand_in_pin $x $y]
+    lappend tap_loads $load
   }
   lassign [outside {*}[clock_centre $tap_loads]] x y
   set tap_net [clock_buffer clk_trg $clock_trg_tap_buffer $x $y $trg_root]

@@ -25,3 +25,48 @@ if {$clock_ro_trim_side ne ""} {
   global_connect
   utl::info FLW 91 [format "%s ahead of the %s stage's tap %s, for %.3f ns" $clock_ro_trim_buffer $early [$tap_buffer getName] $clock_ro_trim_amount]
 }
+
+set block [ord::get_db_block]
+
+# delay cells in a chain ahead of each early branch, beside its gate,
+# stand-in or driver, by their delay at the slow corner into one such input;
+# a shortfall smaller than the least of them stays
+set trimmed 0
+dict for {name shortfall} $clock_trims {
+  set head [$block findInst $name]
+  set input [$head findITerm CLK]
+  if {$input eq "NULL"} {
+    set input [$head findITerm A]
+  }
+  set feed [$input getNet]
+  lassign [$head getLocation] x y
+  set cells {}
+  foreach {master delay} $clock_trg_trim_cells {
+    while {$shortfall - $delay > -0.5 * $clock_trg_balance_limit && $shortfall > $clock_trg_balance_limit} {
+      lappend cells $master
+      set shortfall [expr {$shortfall - $delay}]
+    }
+  }
+  if {![llength $cells]} {
+    continue
+  }
+  $input disconnect
+  foreach master $cells {
+    set index 0
+    while {[$block findInst clk_trg_trim_$index] ne "NULL"} {
+      incr index
+    }
+    set trim [odb::dbInst_create $block [[ord::get_db] findMaster $master] clk_trg_trim_$index]
+    set trim_net [odb::dbNet_create $block clk_trg_trim_${index}_net]
+    $trim_net setSigType CLOCK
+    [$trim findITerm A] connect $feed
+    [$trim findITerm X] connect $trim_net
+    $trim setLocation $x $y
+    $trim setPlacementStatus PLACED
+    set feed $trim_net
+  }
+  $input connect $feed
+  incr trimmed
+}
+global_connect
+utl::info FLW 93 "$trimmed clock branches delayed"

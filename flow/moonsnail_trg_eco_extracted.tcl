@@ -45,3 +45,79 @@ if {abs($difference) > $clock_ro_balance_limit} {
   set clock_ro_trim_amount [expr {abs($difference)}]
   incr misses
 }
+
+# branches of a clock on the extracted layout: the trees were balanced on
+# placement parasitics, which read a long clk_trg trunk run 0.5 ns slower
+# than extraction did (make-clean-1); a branch is a clock gate or a stand-in
+# with the registers below it, or an ungated register's own driver, and a
+# branch more than the limit before the target takes delay cells ahead of
+# its input; the target lies a little below the latest branch, so that one
+# late branch does not move them all
+proc clock_branches {clock} {
+  set branches {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set head [[$net getFirstOutput] getInst]
+    for {set depth 0} {$depth < 6 && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {incr depth} {
+      set inst [[$net getFirstOutput] getInst]
+      if {[string match *slgcp* [[$inst getMaster] getName]] || [string match *_stand_buffer_* [$inst getName]]} {
+        set head $inst
+        break
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    set time [rise_arrival $pin]
+    if {$time ne ""} {
+      dict lappend branches [$head getName] $time
+    }
+  }
+  set means {}
+  dict for {name times} $branches {
+    dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
+
+# the shortfall of each branch behind the target, where it is over the limit
+proc clock_shortfalls {clock means allowance limit {ungated_only 0}} {
+  set shortfalls {}
+  if {![dict size $means]} {
+    return $shortfalls
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set earliest [tcl::mathfunc::min {*}[dict values $means]]
+  set target [expr {$latest - $allowance}]
+  set block [ord::get_db_block]
+  dict for {name mean} $means {
+    if {$ungated_only && [string match *slgcp* [[[$block findInst $name] getMaster] getName]]} {
+      continue
+    }
+    if {$target - $mean > $limit} {
+      dict set shortfalls $name [expr {$target - $mean}]
+    }
+  }
+  utl::info FLW 92 [format "%s on the extracted layout: %d branches, means %.3f to %.3f ns, target %.3f ns, %d to delay" \
+    $clock [dict size $means] $earliest $latest $target [dict size $shortfalls]]
+  return $shortfalls
+}
+
+# clk_ro's gated stages are evened out above, so only its ungated
+# registers (the valid bits and the reset synchronizer) are trimmed here
+set clock_trims [clock_shortfalls clk_trg [clock_branches clk_trg] $clock_trg_trim_allowance $clock_trg_balance_limit]
+dict for {name shortfall} [clock_shortfalls clk_ro [clock_branches clk_ro] $clock_ro_trim_allowance $clock_trg_balance_limit 1] {
+  dict set clock_trims $name $shortfall
+}
+if {[dict size $clock_trims]} {
+  incr misses
+}

@@ -51,9 +51,9 @@ checks_run = status=0; runs=$$((runs + 1)); $(2) > $(1) 2>&1 || status=$$?; \
 checks_verdict = if [ $$failed -ne 0 ]; then echo "$(1): FAIL ($$failed of $$runs runs)"; exit 1; fi; \
   echo "$(1): PASS ($$runs runs)"
 
-.PHONY: check-all check-flat-timing check-clk-ro check-tm2 check-ir-shares check-fourstate check-scan-shift check-bad
+.PHONY: check-all check-flat-timing check-clk-ro check-clock-spread check-tm2 check-ir-shares check-fourstate check-scan-shift check-bad
 
-check-all: check-flat-timing check-clk-ro check-tm2 check-ir-shares check-fourstate check-scan-shift
+check-all: check-flat-timing check-clk-ro check-clock-spread check-tm2 check-ir-shares check-fourstate check-scan-shift
 
 # flat timing of both levels, each mode and corner in a session of its own
 check-flat-timing:
@@ -84,6 +84,19 @@ check-clk-ro:
 	    openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/check_clk_ro.tcl); \
 	done; \
 	$(call checks_verdict,check-clk-ro)
+
+# arrival spread of the top's own registers per clock, and of each clock's
+# port registers from the mean, at each corner
+check-clock-spread:
+	@mkdir -p $(CHECKS_OUT)
+	@failed=0; runs=0; \
+	for corner in slow typ fast; do \
+	  $(call checks_run,$(CHECKS_OUT)/clock_spread_$$corner.log, \
+	    LEVEL=moonsnail_trg CORNER=$$corner THREADS=$(CHECKS_THREADS) \
+	    DB=$(call checks_top,$(CHECKS_DB)) SPEF=$(call checks_top,$(CHECKS_SPEF),$$corner) \
+	    openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/check_clock_spread.tcl); \
+	done; \
+	$(call checks_verdict,check-clock-spread)
 
 # TopMetal2 spacing (TM2.bR) on each level's GDS; the partition's grid ends
 # on TopMetal1, so it may have no TopMetal2 at all
@@ -147,6 +160,11 @@ check-bad:
 	$(call checks_expect_fail,clk_ro_late_east, \
 	  LEVEL=moonsnail_trg CORNER=slow THREADS=$(CHECKS_THREADS) DB=$(CHECKS_CASES)/clk_ro_late_east.odb \
 	  openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/check_clk_ro.tcl); \
+	LEVEL=moonsnail_trg THREADS=$(CHECKS_THREADS) DB=$(call checks_top,$(CHECKS_DB)) CASE_OUT=$(CHECKS_CASES)/clock_spread_late_gate.odb \
+	  openroad -exit -no_init tests/cases/checks_clock_spread_late_gate.tcl > $(CHECKS_CASES)/clock_spread_late_gate_edit.log 2>&1 || true; \
+	$(call checks_expect_fail,clock_spread_late_gate, \
+	  LEVEL=moonsnail_trg CORNER=slow THREADS=$(CHECKS_THREADS) DB=$(CHECKS_CASES)/clock_spread_late_gate.odb \
+	  SPEF=$(call checks_top,$(CHECKS_SPEF),slow) openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/check_clock_spread.tcl); \
 	$(PYTHON_EXE) tests/cases/checks_tm2_close_straps.py $(PLATFORM)/sg13g2.map $(CHECKS_CASES)/tm2_close_straps.gds || true; \
 	$(call checks_expect_fail,tm2_close_straps, \
 	  $(PYTHON_EXE) scripts/check_tm2_spacing.py $(CHECKS_CASES)/tm2_close_straps.gds --map $(PLATFORM)/sg13g2.map); \
