@@ -218,6 +218,7 @@ ifneq ($(CHECKS_STAGE),place)
 CHECKS_SPEF ?= build/LEVEL/spef/6_final_CORNER.spef
 endif
 -include scripts/checks.mk
+-include scripts/pictures.mk
 
 # every level from its sources to the final layout, then sign-off and the
 # own checks; each step runs whatever failed before it, and the target fails
@@ -235,5 +236,6 @@ signoff:
 	  grep -E '^(ok|FAIL|check_floorplan)' build/$$level/reports/check_floorplan_final.txt || true; \
 	done; \
 	scripts/check_withdrawn.sh build || failed="$$failed check_withdrawn"; \
+	$(MAKE) pictures || failed="$$failed pictures"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL ($$failed )"; exit 1; fi; \
 	echo "signoff: PASS"
