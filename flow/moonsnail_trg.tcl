@@ -129,5 +129,6 @@ set clock_pad_tolerance 0.05
 # these cells, each with its delay into a gate or buffer input at the slow
 # corner
 set clock_trg_balance_limit 0.05
+set clock_trim_last_round 2
 set clock_trg_trim_allowance 0.08
 set clock_trg_trim_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.32 sg13g2_dlygate4sd1_1 0.23 sg13g2_buf_2 0.12}

@@ -209,6 +209,17 @@ foreach load [clock_loads $trg_root] {
     lappend ungated $load
     continue
   }
+  # a gate whose enable comes from an input pin is clocked ahead of its
+  # registers by the levels below it, and that much less of the port's
+  # budget is left to its gating check, so it keeps no more levels than its
+  # registers need
+  set port_fed 0
+  foreach start [get_fanin -to [get_pins [$inst getName]/GATE] -flat -startpoints_only] {
+    if {[$start is_top_level_port]} {
+      set port_fed 1
+      break
+    }
+  }
   set first 1
   foreach registers [clock_regions [clock_loads [$output getNet]] $clock_gate_size] {
     if {$first} {
@@ -245,7 +256,11 @@ foreach load [clock_loads $trg_root] {
     # the kit's only clock gate is of size 1, so it drives one buffer beside
     # it and never the registers' wires
     set drive_net [clock_buffer clk_trg $clock_trg_leaf_buffer $x $y [[$copy findITerm GCLK] getNet]]
-    clock_leaves clk_trg $clock_trg_leaf_buffer $registers $drive_net
+    if {$port_fed} {
+      clock_fanout clk_trg $clock_trg_leaf_buffer $registers $drive_net
+    } else {
+      clock_leaves clk_trg $clock_trg_leaf_buffer $registers $drive_net
+    }
     lappend top_loads [list [$copy findITerm CLK] $x $y]
   }
 }

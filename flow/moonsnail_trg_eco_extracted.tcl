@@ -40,7 +40,7 @@ set difference [expr {[dict get $means west] - [dict get $means east]}]
 utl::info FLW 90 [format "clk_ro stages on the extracted layout: west %.3f ns, east %.3f ns" [dict get $means west] [dict get $means east]]
 
 set clock_ro_trim_side ""
-if {abs($difference) > $clock_ro_balance_limit} {
+if {abs($difference) > $clock_ro_balance_limit && $round <= $clock_trim_last_round} {
   set clock_ro_trim_side [expr {$difference > 0 ? "east" : "west"}]
   set clock_ro_trim_amount [expr {abs($difference)}]
   incr misses
@@ -112,11 +112,43 @@ proc clock_shortfalls {clock means allowance limit {ungated_only 0}} {
   return $shortfalls
 }
 
-# clk_ro's gated stages are evened out above, so only its ungated
-# registers (the valid bits and the reset synchronizer) are trimmed here
-set clock_trims [clock_shortfalls clk_trg [clock_branches clk_trg] $clock_trg_trim_allowance $clock_trg_balance_limit]
+# the partitions and the SRAMs are branches too, at their tap buffers, each
+# clock pin counted with the partitions' latency as the tree stage counts it,
+# so that they keep pace with the top's registers
+set view [open build/track_partition/$block_views/track_partition_slow.lib]
+set text [read $view]
+close $view
+set partition_latency 0.0
+if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text match rise fall]} {
+  set partition_latency [expr {($rise + $fall) / 2}]
+}
+set trg_branches [clock_branches clk_trg]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL" || ![string match clk_trg_* [[[$net getFirstOutput] getInst] getName]]} {
+      continue
+    }
+    set time [rise_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+    if {$time ne ""} {
+      dict set trg_branches [[[$net getFirstOutput] getInst] getName] [expr {$time + $partition_latency}]
+    }
+  }
+}
+
+# the last round only measures, so that the layout it leaves is the one
+# extracted; clk_ro's gated stages are evened out above, so only its
+# ungated registers (the valid bits and the reset synchronizer) are
+# trimmed here
+set clock_trims [clock_shortfalls clk_trg $trg_branches $clock_trg_trim_allowance $clock_trg_balance_limit]
 dict for {name shortfall} [clock_shortfalls clk_ro [clock_branches clk_ro] $clock_ro_trim_allowance $clock_trg_balance_limit 1] {
   dict set clock_trims $name $shortfall
+}
+if {$round > $clock_trim_last_round} {
+  set clock_trims {}
 }
 if {[dict size $clock_trims]} {
   incr misses

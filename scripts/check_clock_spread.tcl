@@ -17,9 +17,14 @@ proc give_up {message} {
 
 # arrival spread over the level's own registers of one clock, and the
 # distance of each port's registers from that clock's mean arrival, which
-# is where the port budgets are counted from
-set spread_limit 0.200
-set port_limit 0.100
+# is where the port budgets are counted from; the tree is balanced at the
+# slow corner, and wire and cells scale apart at the others, so these allow
+# more there
+set limits {
+  slow {0.200 0.100}
+  typ {0.250 0.150}
+  fast {0.250 0.150}
+}
 set port_groups {
   clk_trg {pix_* trg_*}
   clk_ro {pt_*}
@@ -42,6 +47,10 @@ set ::env(OUT) [file dirname $db]
 if {[catch {source flow/common.tcl} message]} {
   give_up $message
 }
+if {![dict exists $limits $corner]} {
+  give_up "no limits for the corner $corner"
+}
+lassign [dict get $limits $corner] spread_limit port_limit
 puts "check_clock_spread $level $corner: $db"
 puts "parasitics: $spef"
 
