@@ -82,3 +82,48 @@ The plan was reviewed against the requirements before any design work, by workin
      - serious
      - The south channel holds only the right bank's read registers (100 um) and the north channel the rest, so the lanes form one region north and east of the middle pair. The read data registers are placed at the pins that drive them.
      - global route of ``track_partition`` without overflow (run part-grt-3); floorplan check in CI
+
+Top clock tree
+--------------
+
+The top's ``clk_trg`` tree was rebuilt during closure, when its registers arrived over 0.80 ns at the slow corner (make-clean-1): every register now sits two buffer levels below a clock gate or a stand-in buffer, taps are grouped by band, and the ECO delays early branches on the extracted layout. The change was reviewed against the requirements and the clocking section before it was built, with the cases worked on the routed layout of make-clean-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR15
+     - A clock gate whose enable comes from ``pix_first`` is clocked ahead of its registers by the levels below it. With a second buffer level under every gate, the gating check of ``u_frame.u_commit_gate`` (0.052 ns of slack at the slow corner) would fall to between -0.06 and -0.13 ns once its registers sit at the mean, and neither the port-skew rule nor a register spread bound sees a gate's clock pin.
+     - serious
+     - Gates whose enable has an input pin in its fan-in keep only the levels their registers need. The ECO repairs gating checks like any other endpoint.
+     - sign-off gating items (func, slow)
+   * - DR16
+     - The port budgets count from a reference register, and 5% derates act on the whole latency of both the reference and the capture register with no reconvergence credit, about 0.5 ns for ``pix_first``. A port register 0.1 ns from the mean still misses by about 0.07 ns, and every 0.1 ns of added latency costs about 0.01 ns on every port path. A 0.65 ns hold delay cell on the shared ``pix_first`` net costs its setup paths the same.
+     - serious
+     - The flow reads parasitics ahead of the constraints, so its reference register is sign-off's, and hold repair sees the true offsets. The balance keeps port registers within 0.10 ns of the mean at the slow corner. Latency is cut where the partition's tree allows.
+     - sign-off setup on ``pix_*`` and ``trg_*`` paths (slow); ``check-clock-spread``
+   * - DR17
+     - No cell of the kit delays less than about 0.1 ns at the slow corner, so a branch 0.05 to 0.12 ns early keeps its shortfall, and a 0.05 ns tolerance cannot be met with buffers alone.
+     - minor
+     - The ECO uses the three delay gates and ``sg13g2_buf_2`` and overshoots by at most half the limit. The bound of the spread check allows for the remainder.
+     - ECO log lines per round; ``check-clock-spread``
+   * - DR18
+     - The partitions and SRAMs were left out of the ECO balance. Raising the top's registers would leave ``u_part1`` and ``u_part3`` about 0.70 ns early at the slow corner and remove the 0.11 ns of hold slack into ``u_record`` at the fast corner.
+     - minor
+     - The partitions' and SRAMs' taps are branches of the ECO balance, their clock pins counted with the partitions' latency.
+     - flat timing across the hierarchy; sign-off hold on ``res_*`` paths (fast)
+   * - DR19
+     - Wire scales to 0.81 of its slow delay at the typical corner and cells to 0.62, so a tree balanced at the slow corner spreads to about 0.18 ns at the typical one and a port register drifts to about 0.10 ns from the mean.
+     - minor
+     - The spread check holds 0.20 and 0.10 ns at the slow corner and 0.25 and 0.15 ns at the typical and fast ones.
+     - ``check-clock-spread`` at three corners
+   * - DR20
+     - ECO rounds only add delay, so an overshoot on one branch raises the target of all others in the next round, and cells added in the last round are never extracted.
+     - minor
+     - Clock trims run in the first two rounds only, and the third round measures and repairs. The spread check runs on the final layout.
+     - ``eco_rounds.txt`` of each build; ``check-clock-spread``
