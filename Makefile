@@ -220,14 +220,14 @@ endif
 -include scripts/checks.mk
 -include scripts/pictures.mk
 
-# every level from its sources to the final layout, then sign-off and the
-# own checks; each step runs whatever failed before it, and the target fails
-# at the end if any did
+# every level from its sources to the final layout, then sign-off, which
+# records its figures in runs/signoff.csv, and the own checks; each step
+# runs whatever failed before it, and the target fails at the end if any did
 signoff:
 	@failed=""; \
 	$(MAKE) $(addsuffix -eco,$(LEVELS)) track_partition-views || failed="$$failed flow"; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(THREADS) || failed="$$failed signoff/$$level"; \
+	  signoff run signoff/$$level.toml --record --out build/signoff/$$level -j $(THREADS) || failed="$$failed signoff/$$level"; \
 	done; \
 	$(MAKE) -k check-all || failed="$$failed check-all"; \
 	for level in $(LEVELS); do \
