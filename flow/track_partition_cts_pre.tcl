@@ -1,8 +1,8 @@
-# The tree builder puts the clock gates on its macro tree, which by default
+# the tree builder puts the clock gates on its macro tree, which by default
 # groups them four to a buffer across the whole core (over 1,700 um of wire
-# a gate), and balances every other branch to the slowest of those. Gates
+# a gate) and balances every other branch to the slowest of those; gates
 # are grouped within 200 um instead, and register clusters may reach 120 um
-# so that the gated trees need a level less; both cut the insertion delay
-# that the top waits for.
+# so that the gated trees need a level less, which cuts the insertion delay
+# that the top waits for
 set cts_cluster_diameter 120
 set cts_level_args {-macro_clustering_max_diameter 200 -macro_clustering_size 4}
