@@ -16,13 +16,13 @@ set early_clock_buffer sg13g2_buf_8
 set early_clock_root_buffer sg13g2_buf_16
 set setup_margin 0.05
 set hold_margin 0.03
-# the ECO's margins stand for what sign-off must still read after a rebuild,
-# 0.05 ns of setup and 0.03 ns of hold, plus the difference left between the
-# two timers
+# an ECO round repairs below the floors, which are what sign-off must still
+# read after a rebuild, and aims at the margins, which add the difference
+# left between the two timers
 set eco_setup_floor 0.05
 set eco_hold_floor 0.03
 set eco_setup_margin 0.07
-set eco_hold_margin 0.10
+set eco_hold_margin 0.06
 set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
