@@ -125,10 +125,9 @@ set clock_region_span 250.0
 set clock_pad_cells {sg13g2_dlygate4sd3_1 0.8 sg13g2_buf_2 0.15}
 set clock_pad_tolerance 0.05
 # on the extracted layout, a clk_trg branch more than the limit before the
-# target, which lies the allowance below the latest branch, is delayed by
-# these cells, each with its delay into a gate or buffer input at the slow
-# corner
+# median branch is delayed by these cells, each with its delay into a gate
+# or buffer input at the slow corner, and one more than the limit after it
+# loses delay cells of these kinds, in the ECO's first rounds
 set clock_trg_balance_limit 0.05
 set clock_trim_last_round 2
-set clock_trg_trim_allowance 0.08
 set clock_trg_trim_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.32 sg13g2_dlygate4sd1_1 0.23 sg13g2_buf_2 0.12}

@@ -28,6 +28,22 @@ if {$clock_ro_trim_side ne ""} {
 
 set block [ord::get_db_block]
 
+# a removed delay cell's loads go to the net ahead of it
+foreach name $clock_removals {
+  set cell [$block findInst $name]
+  set input_net [[$cell findITerm A] getNet]
+  set output_net [[$cell findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output_net
+}
+utl::info FLW 95 "[llength $clock_removals] clock delay cells removed"
+
 # delay cells in a chain ahead of each early branch, beside its gate,
 # stand-in or driver, by their delay at the slow corner into one such input;
 # a shortfall smaller than the least of them stays

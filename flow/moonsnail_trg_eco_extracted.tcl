@@ -89,15 +89,18 @@ proc clock_branches {clock} {
   return $means
 }
 
-# the shortfall of each branch behind the target, where it is over the limit
-proc clock_shortfalls {clock means allowance limit {ungated_only 0}} {
+# the shortfall of each branch behind the target, where it is over the
+# limit; the target lies the allowance below the latest branch unless given
+proc clock_shortfalls {clock means allowance limit {ungated_only 0} {target ""}} {
   set shortfalls {}
   if {![dict size $means]} {
     return $shortfalls
   }
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   set earliest [tcl::mathfunc::min {*}[dict values $means]]
-  set target [expr {$latest - $allowance}]
+  if {$target eq ""} {
+    set target [expr {$latest - $allowance}]
+  }
   set block [ord::get_db_block]
   dict for {name mean} $means {
     if {$ungated_only && [string match *slgcp* [[[$block findInst $name] getMaster] getName]]} {
@@ -139,17 +142,101 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# placement parasitics read the long trunk runs on the upper layers slower
+# than extraction does and miss the detours round the background SRAMs, so
+# the tree stage's delay cells leave some branches late (0.7 ns in
+# top-clock-1); a branch later than the median by more than the limit
+# loses the delay cells on its way from the pin, nearest first, unless a
+# cell is shared by a quarter of all branches or more, or its removal
+# would leave the latest branch below it early by more than a buf_2; the
+# branches that come out early are delayed again at their own gates below
+proc clock_path {inst} {
+  set path {}
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match clk_trg_* [$driver getName]] || [$driver findITerm A] eq "NULL"} {
+      break
+    }
+    lappend path $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $path
+}
+
+proc cell_delay {inst} {
+  set output [rise_arrival [get_pins [$inst getName]/X]]
+  set input [rise_arrival [get_pins [$inst getName]/A]]
+  if {$output eq "" || $input eq ""} {
+    return ""
+  }
+  return [expr {$output - $input}]
+}
+
+set block [ord::get_db_block]
+set sorted_means [lsort -real [dict values $trg_branches]]
+set trg_target [lindex $sorted_means [expr {[llength $sorted_means] / 2}]]
+set pad_masters {}
+foreach {master delay} $clock_trg_trim_cells {
+  lappend pad_masters $master
+}
+set paths {}
+set sharing {}
+dict for {name mean} $trg_branches {
+  set path [clock_path [$block findInst $name]]
+  dict set paths $name $path
+  foreach cell $path {
+    dict lappend sharing [$cell getName] $name
+  }
+}
+set clock_removals {}
+foreach {name mean} [lsort -real -decreasing -stride 2 -index 1 $trg_branches] {
+  foreach cell [dict get $paths $name] {
+    set mean [dict get $trg_branches $name]
+    if {$mean - $trg_target <= $clock_trg_balance_limit} {
+      break
+    }
+    set cell_name [$cell getName]
+    if {[lsearch -exact $pad_masters [[$cell getMaster] getName]] < 0 || [lsearch -exact $clock_removals $cell_name] >= 0} {
+      continue
+    }
+    set output_net [[$cell findITerm X] getNet]
+    if {[llength [$output_net getITerms]] != 2} {
+      continue
+    }
+    set delay [cell_delay $cell]
+    if {$delay eq ""} {
+      continue
+    }
+    set shared_by [dict get $sharing $cell_name]
+    set latest_sharing [tcl::mathfunc::max {*}[lmap shared $shared_by {dict get $trg_branches $shared}]]
+    if {[llength $shared_by] > 0.25 * [dict size $trg_branches] || $latest_sharing - $delay < $trg_target - 2 * $clock_trg_balance_limit} {
+      continue
+    }
+    lappend clock_removals $cell_name
+    foreach shared [dict get $sharing $cell_name] {
+      dict set trg_branches $shared [expr {[dict get $trg_branches $shared] - $delay}]
+    }
+  }
+}
+utl::info FLW 94 [format "clk_trg: %d delay cells to come out of late branches, target %.3f ns" [llength $clock_removals] $trg_target]
+
 # the last round only measures, so that the layout it leaves is the one
 # extracted; clk_ro's gated stages are evened out above, so only its
 # ungated registers (the valid bits and the reset synchronizer) are
 # trimmed here
-set clock_trims [clock_shortfalls clk_trg $trg_branches $clock_trg_trim_allowance $clock_trg_balance_limit]
+set clock_trims [clock_shortfalls clk_trg $trg_branches 0.0 $clock_trg_balance_limit 0 $trg_target]
 dict for {name shortfall} [clock_shortfalls clk_ro [clock_branches clk_ro] $clock_ro_trim_allowance $clock_trg_balance_limit 1] {
   dict set clock_trims $name $shortfall
 }
 if {$round > $clock_trim_last_round} {
   set clock_trims {}
+  set clock_removals {}
 }
-if {[dict size $clock_trims]} {
+if {[dict size $clock_trims] || [llength $clock_removals]} {
   incr misses
 }
