@@ -1,5 +1,5 @@
 source flow/common.tcl
-set round $::env(ECO_ROUND)
+set eco_round $::env(ECO_ROUND)
 read_db $out/6_final.odb
 
 # extracted parasitics ahead of the constraints, slow RC with the slow cells
@@ -16,7 +16,7 @@ bound_slew
 set_propagated_clock [all_clocks]
 hook eco pre
 set_dont_use $dont_use_cells
-set timing $reports/eco_timing_$round.txt
+set timing $reports/eco_timing_$eco_round.txt
 file delete $timing
 report_slack $timing extracted
 
@@ -45,9 +45,9 @@ foreach count [lrange [violation_counts] 0 1] {
   incr misses $count
 }
 hook eco extracted
-eco_round_line $round "extracted, $misses misses"
+eco_round_line $eco_round "extracted, $misses misses"
 if {$misses == 0} {
-  utl::info FLW 40 "round $round: no setup, hold, slew or capacitance miss, the layout stands"
+  utl::info FLW 40 "round $eco_round: no setup, hold, slew or capacitance miss, the layout stands"
   exit
 }
 
@@ -185,7 +185,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set route_args [list \
   -output_drc $reports/eco_violations.rpt -verbose 1]
 detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
   repair_antennas $antenna_diode -ratio_margin 30
   detailed_route {*}$route_args
 }
@@ -194,7 +194,7 @@ check_antennas -report_file $reports/eco_antennas.txt
 filler_placement $filler_cells
 check_placement -verbose
 global_connect
-set report [open $reports/eco_summary_$round.txt w]
+set report [open $reports/eco_summary_$eco_round.txt w]
 puts $report "nets routed again $rerouted"
 puts $report "router violations [drt::detailed_route_num_drvs]"
 close $report
@@ -214,4 +214,4 @@ foreach scene $corners {
   read_spef -corner $scene $out/spef/6_final_$scene.spef
 }
 report_slack $timing repaired
-eco_round_line $round "rerouted $rerouted nets, [drt::detailed_route_num_drvs] router violations"
+eco_round_line $eco_round "rerouted $rerouted nets, [drt::detailed_route_num_drvs] router violations"

@@ -40,7 +40,7 @@ set difference [expr {[dict get $means west] - [dict get $means east]}]
 utl::info FLW 90 [format "clk_ro stages on the extracted layout: west %.3f ns, east %.3f ns" [dict get $means west] [dict get $means east]]
 
 set clock_ro_trim_side ""
-if {abs($difference) > $clock_ro_balance_limit && $round <= $clock_trim_last_round} {
+if {abs($difference) > $clock_ro_balance_limit && $eco_round <= $clock_trim_last_round} {
   set clock_ro_trim_side [expr {$difference > 0 ? "east" : "west"}]
   set clock_ro_trim_amount [expr {abs($difference)}]
   incr misses
@@ -233,7 +233,7 @@ set clock_trims [clock_shortfalls clk_trg $trg_branches 0.0 $clock_trg_balance_l
 dict for {name shortfall} [clock_shortfalls clk_ro [clock_branches clk_ro] $clock_ro_trim_allowance $clock_trg_balance_limit 1] {
   dict set clock_trims $name $shortfall
 }
-if {$round > $clock_trim_last_round} {
+if {$eco_round > $clock_trim_last_round} {
   set clock_trims {}
   set clock_removals {}
 }
