@@ -1,4 +1,4 @@
-include = "signoff/track_partition.limits.toml"
+include = ["signoff/track_partition.limits.toml", "signoff/track_partition.sources.toml"]
 design = "designs/track_partition.json"
 patience = 2
 
@@ -48,6 +48,14 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # the top's memory, needed only by the bench that tests the partition in place
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# The top drives the partition's reset and write ports only through its own reset pipe, so
+# this bench drives them directly: writes across the reset release and resets of one to five
+# edges in a read.
+[[extra_bench]]
+top = "track_partition_tb"
+files = ["model/trg_model_pkg.sv", "tb/track_partition_tb.sv"]
+plusargs = ["+test=resets"]
 
 [[inserted]]
 hold = { scan_en = 0 }

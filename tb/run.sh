@@ -3,41 +3,43 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/tb}
-jobs=4
+jobs=${BENCH_JOBS:-4}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 runs="workload:1 stalls:2 config:3 reset_alone:4 reset_ring_traffic:5 reset_together:6 handshake:7 reset_trg_mid:8 framing:9 rates:10 stalls:12 sweep:13"
 flags="--binary --timing -j $jobs --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS OPT_FAST=-O2"
 
 usage() {
-  echo "usage: tb/run.sh [all | model | cases | build | RUN [+plusargs]]" >&2
+  echo "usage: tb/run.sh [all | model | cases | build | partition | RUN [+plusargs]]" >&2
   echo "runs: $runs" >&2
   exit 2
 }
 
 build_bench() {
-  local rtl
+  local top=${1:-moonsnail_trg_tb} rtl files
   rtl="rtl/trg_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/trg_pkg.sv$' | tr '\n' ' ')"
+  files="model/trg_model_pkg.sv tb/stimulus_pkg.sv tb/moonsnail_trg_tb.sv"
+  [ "$top" = track_partition_tb ] && files="model/trg_model_pkg.sv tb/track_partition_tb.sv"
   mkdir -p "$build"
   verilator $flags +define+FUNCTIONAL \
     "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
-    $rtl model/trg_model_pkg.sv tb/stimulus_pkg.sv tb/moonsnail_trg_tb.sv \
-    --top-module moonsnail_trg_tb -Mdir "$build/obj" > "$build/build.log" 2>&1 \
-    || { tail -40 "$build/build.log"; echo "bench build failed, see $build/build.log" >&2; exit 1; }
+    $rtl $files \
+    --top-module "$top" -Mdir "$build/obj_$top" > "$build/build_$top.log" 2>&1 \
+    || { tail -40 "$build/build_$top.log"; echo "bench build failed, see $build/build_$top.log" >&2; exit 1; }
 }
 
 # one run; prints its verdict and wall time
 run_one() {
-  local name=$1 seed=$2
-  shift 2
+  local top=$1 name=$2 seed=$3
+  shift 3
   local log="$build/logs/${name}_$seed.log"
   local start end verdict
   mkdir -p "$build/logs"
   start=$(date +%s.%N)
-  "$build/obj/Vmoonsnail_trg_tb" "+test=$name" "+seed=$seed" "$@" +verilator+error+limit+100000 \
+  "$build/obj_$top/V$top" "+test=$name" "+seed=$seed" "$@" +verilator+error+limit+100000 \
     +period_ns=7.142 > "$log" 2>&1 || true
   end=$(date +%s.%N)
   verdict=$(grep -v '^- ' "$log" | tail -1)
@@ -107,11 +109,16 @@ case "${1:-all}" in
   build)
     build_bench
     ;;
+  partition)
+    shift
+    build_bench track_partition_tb
+    run_one track_partition_tb resets 1 "$@"
+    ;;
   all)
     build_bench
     failed=0
     for entry in $runs; do
-      run_one "${entry%%:*}" "${entry##*:}" || failed=1
+      run_one moonsnail_trg_tb "${entry%%:*}" "${entry##*:}" || failed=1
     done
     exit $failed
     ;;
@@ -126,6 +133,6 @@ case "${1:-all}" in
       [ "${entry%%:*}" = "$name" ] && seed=${entry##*:}
     done
     build_bench
-    run_one "$name" "$seed" "$@"
+    run_one moonsnail_trg_tb "$name" "$seed" "$@"
     ;;
 esac
