@@ -69,11 +69,13 @@ dict for {name shortfall} $clock_trims {
   $input disconnect
   foreach master $cells {
     set index 0
-    while {[$block findInst clk_trg_trim_$index] ne "NULL"} {
+    # names carry the round, since one that a removed cell had would be
+    # taken for that cell and held in its place through legalization
+    while {[$block findInst clk_trg_trim_${eco_round}_$index] ne "NULL"} {
       incr index
     }
-    set trim [odb::dbInst_create $block [[ord::get_db] findMaster $master] clk_trg_trim_$index]
-    set trim_net [odb::dbNet_create $block clk_trg_trim_${index}_net]
+    set trim [odb::dbInst_create $block [[ord::get_db] findMaster $master] clk_trg_trim_${eco_round}_$index]
+    set trim_net [odb::dbNet_create $block clk_trg_trim_${eco_round}_${index}_net]
     $trim_net setSigType CLOCK
     [$trim findITerm A] connect $feed
     [$trim findITerm X] connect $trim_net
