@@ -70,14 +70,26 @@ The SRAMs block Metal1 to Metal4 over their area. The partition's abstract obstr
 Power grid
 ----------
 
-The partition's grid uses Metal5 and TopMetal1, and its supply pins are the TopMetal1 straps (2.2 um wide, 75.6 um pitch). Metal5 stripes 2.0 um wide at a 20 um pitch cross the memories' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). The top's grid uses TopMetal1 and TopMetal2, joins the partitions' TopMetal1 pins from TopMetal2, and puts the same Metal5 stripes over the background memories. No TopMetal2 line is wider than 5 um, so the TopMetal2 side-by-side spacing rule has no pair to judge.
+The partition's grid uses Metal5 and TopMetal1, and its supply pins are the TopMetal1 straps (2.2 um wide, 75.6 um pitch). Metal5 stripes 2.0 um wide at a 20 um pitch cross the memories' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). The top's grid uses TopMetal1 and TopMetal2, joins the partitions' TopMetal1 pins from TopMetal2, and puts the same Metal5 stripes over the background memories. The top's TopMetal2 straps run east-west, 2.2 um wide at a 75.6 um pitch for each rail, and are its supply pins. No TopMetal2 line is wider than 5 um, so the TopMetal2 side-by-side spacing rule has no pair to judge.
 
-The static IR-drop limit of 3% per rail is shared out as 2.0% inside the partition and 1.0% in the top, since the drops add.
+The static IR-drop limit of 3% per rail is shared out as 2.0% inside the partition and 1.0% in the top, since the drops add. Each level is signed off with its supplies where it is really fed, not over the whole length of its pins.
 
-IR drop share of the chip
--------------------------
+A partition draws its current only where a TopMetal2 strap of the top crosses one of its TopMetal1 pins, through the TopVia2 that the top's grid places there. Each of the 20 pins of a rail is crossed by 13 or 14 straps of that rail, which gives 260 or 280 feed points. The two rows of partitions lie at different heights under the top's straps, so the north pair (``u_part0``, ``u_part1``) and the south pair (``u_part2``, ``u_part3``) are fed at different points of the partition's own frame and share none. Each rail is signed off with the points of the pair on which its drop was higher, which is the pair with 13 straps of that rail: VDD as joined in ``u_part0`` and VSS as joined in ``u_part2``. The two pairs differ by less than 0.003% of the supply.
 
-Each level's static IR drop is computed from its own supply pins, the TopMetal1 straps of the partition and the TopMetal2 straps of the top. The limit of 3% per rail is shared out between the two levels in full (section Power grid), so none of it is left for the chip. The drop of the chip's grid up to the top's TopMetal2 pins adds to the block's and must come from the chip's own budget. As built, the block uses 0.54% of its 3% (partition 0.15% in run part-clean-1, top 0.39% in run top-route-4).
+The top expects its supply at both ends of every TopMetal2 strap that spans its core, on the west and east edges. TopMetal2 is the kit's top layer, so the chip's grid cannot cross the straps and must join each of them at both ends. Sign-off without sources feeds the top over the whole length of these pins, and that model leaves the partitions out: their pins lie directly under the top's straps, so the 155 mW that the four partitions draw comes from an ideal supply and never loads the top's grid. With the partitions' power set to 0.001 mW the top read the same 4.69 mV (run top-ir-2). The top's sign-off is therefore fed at the strap ends.
+
+``scripts/supply_sources.tcl`` reads the routed top and writes both lists of feed points, which the two sign-off configurations include. It must be run again whenever either grid, the partition's outline or its placement in the top changes.
+
+====================  =====  =================  ================  ======================
+Rail                  Share  Fed over its pins  Fed where joined  Runs
+====================  =====  =================  ================  ======================
+partition VDD         2.0%   0.120% (1.44 mV)   0.123% (1.48 mV)  part-ir-1, part-ir-4
+partition VSS         2.0%   0.145% (1.74 mV)   0.146% (1.76 mV)  part-ir-1, part-ir-4
+top VDD               1.0%   0.285% (3.42 mV)   1.325% (15.9 mV)  top-ir-1, top-ir-3
+top VSS               1.0%   0.391% (4.69 mV)   1.324% (15.9 mV)  top-ir-1, top-ir-3
+====================  =====  =================  ================  ======================
+
+Fed at its strap ends the top misses its share, although the worst drops of the two levels add up to 1.47%, within the 3% per rail. The worst point is the middle of ``u_part0``, and most of its 15.9 mV lies along the 2.2 um TopMetal2 straps between the core's edges and the partitions. Straps of 4.8 um, still below the width at which the spacing rule applies, read 0.81% in an estimate on a copy of the routed top whose straps were widened by script (run top-ir-4). The runs are described in run record "Static IR drop on the real feed".
 
 Clocks and resets
 -----------------

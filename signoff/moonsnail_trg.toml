@@ -1,4 +1,4 @@
-include = "signoff/moonsnail_trg.limits.toml"
+include = ["signoff/moonsnail_trg.limits.toml", "signoff/moonsnail_trg.sources.toml"]
 design = "designs/moonsnail_trg.json"
 patience = 4
 

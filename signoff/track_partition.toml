@@ -1,4 +1,4 @@
-include = "signoff/track_partition.limits.toml"
+include = ["signoff/track_partition.limits.toml", "signoff/track_partition.sources.toml"]
 design = "designs/track_partition.json"
 patience = 2
 
