@@ -140,31 +140,88 @@ build/%/.stamp/eco.done: $(addprefix build/%/,$(FINAL)) build/%/.stamp/eco.hash
 	done; done
 	touch $@
 
-# timing and layout views of the routed partition for the top, and of the
-# placed one for the top's early check
-VIEW_FILES := track_partition.lef track_partition_slow.lib track_partition_typ.lib track_partition_fast.lib
+# timing and layout views of each routed level, and of the placed partition
+# for the top's early check
+view_files = $(1).lef $(1)_slow.lib $(1)_typ.lib $(1)_fast.lib
+VIEW_FILES := $(call view_files,track_partition)
 VIEWS := $(addprefix build/track_partition/views/,$(VIEW_FILES))
 VIEWS_PLACE := $(addprefix build/track_partition/views_place/,$(VIEW_FILES))
+TOP_VIEWS := $(addprefix build/moonsnail_trg/views/,$(call view_files,moonsnail_trg))
+.PHONY: moonsnail_trg-views views
 track_partition-views: $(VIEWS)
 track_partition-views-place: $(VIEWS_PLACE)
 track_partition-abstract: track_partition-views
+moonsnail_trg-views: $(TOP_VIEWS)
 
-build/track_partition/.stamp/abstract.hash: FORCE
-	@$(call refresh,flow/abstract.tcl flow/common.tcl flow/track_partition.tcl constraints/track_partition_func.sdc)
+# the top's timing model is written with the partition's views loaded
+abstract_inputs_moonsnail_trg = $(VIEWS)
+build/moonsnail_trg/.stamp/abstract.hash: $(VIEWS)
 
-write_views = for corner in slow typ fast; do \
-	  flock build/track_partition/.stamp/lock env CORNER=$$corner LEVEL=track_partition OUT=build/track_partition \
-	    VIEW_DB=$(1) VIEW_DIR=$(2) $(3) \
-	    openroad -exit -no_init -threads $(THREADS) -log build/track_partition/logs/$(4)_$$corner.log \
+build/%/.stamp/abstract.hash: FORCE
+	@$(call refresh,flow/abstract.tcl flow/common.tcl flow/$*.tcl constraints/$*_func.sdc $(abstract_inputs_$*))
+
+# Each corner is written in a session of its own. A view replaces the old
+# one only when it differs, because the top's floorplan depends on the
+# partition's views by date, and a stamp stands for the step.
+write_views = rm -rf $(2).new && mkdir -p $(2) && \
+	for corner in slow typ fast; do \
+	  flock build/$(1)/.stamp/lock env CORNER=$$corner LEVEL=$(1) OUT=build/$(1) \
+	    VIEW_DB=$(3) VIEW_DIR=$(2).new $(4) \
+	    openroad -exit -no_init -threads $(THREADS) -log build/$(1)/logs/$(5)_$$corner.log \
 	    flow/abstract.tcl > /dev/null; \
+	done && \
+	for name in $(call view_files,$(1)); do \
+	  cmp -s $(2).new/$$name $(2)/$$name || mv $(2).new/$$name $(2)/; \
+	done && \
+	rm -rf $(2).new
+
+build/%/.stamp/views.done: build/%/.stamp/eco.done build/%/.stamp/abstract.hash
+	$(call write_views,$*,build/$*/views,build/$*/6_final.odb,VIEW_SPEF=build/$*/spef/6_final_$$corner.spef,6_views)
+	touch $@
+
+build/track_partition/.stamp/views_place.done: build/track_partition/4_place.odb build/track_partition/.stamp/abstract.hash
+	$(call write_views,track_partition,build/track_partition/views_place,build/track_partition/4_place.odb,,4_views)
+	touch $@
+
+$(VIEWS): build/track_partition/.stamp/views.done ;
+$(TOP_VIEWS): build/moonsnail_trg/.stamp/views.done ;
+$(VIEWS_PLACE): build/track_partition/.stamp/views_place.done ;
+
+# the hand-off of each level: the routed database and its layout, netlist,
+# parasitics and views at each corner, and the SDC of each mode, with a
+# manifest of checksums and of the run that made them
+handoff_files = 6_final.odb:$(1).odb 6_final.def:$(1).def 6_final.gds:$(1).gds 6_final.v:$(1).v \
+  views/$(1).lef:$(1).lef \
+  $(foreach corner,slow typ fast,views/$(1)_$(corner).lib:$(1)_$(corner).lib spef/6_final_$(corner).spef:$(1)_$(corner).spef)
+handoff_modes = func shift
+views: $(foreach level,$(LEVELS),build/$(level)/handoff/manifest.txt)
+
+build/%/.stamp/handoff.hash: FORCE
+	@$(call refresh,$(foreach mode,$(handoff_modes),constraints/$*_$(mode).sdc))
+
+build/%/handoff/manifest.txt: build/%/.stamp/eco.done build/%/.stamp/views.done build/%/.stamp/handoff.hash
+	rm -rf build/$*/handoff
+	mkdir -p build/$*/handoff
+	for pair in $(call handoff_files,$*); do \
+	  cp build/$*/$${pair%%:*} build/$*/handoff/$${pair##*:}; \
 	done
-
-$(VIEWS) &: build/track_partition/.stamp/eco.done build/track_partition/.stamp/abstract.hash
-	$(call write_views,build/track_partition/6_final.odb,build/track_partition/views,\
-	  VIEW_SPEF=build/track_partition/spef/6_final_$$corner.spef,6_views)
-
-$(VIEWS_PLACE) &: build/track_partition/4_place.odb build/track_partition/.stamp/abstract.hash
-	$(call write_views,build/track_partition/4_place.odb,build/track_partition/views_place,,4_views)
+	cp $(foreach mode,$(handoff_modes),constraints/$*_$(mode).sdc) build/$*/handoff/
+	commit=$$(git rev-parse HEAD) && \
+	changed=$$(git status --porcelain -- Makefile flow constraints rtl | cut -c4- | paste -sd ' ' -) && \
+	{ echo "hand-off of $*"; \
+	  echo "commit  $$commit$${changed:+, with local changes to $$changed}"; \
+	  echo "build   $$(readlink -f build), final database of $$(date -u -r build/$*/6_final.odb '+%Y-%m-%d %H:%M UTC')"; \
+	  echo "written $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	  echo; \
+	  printf '%-64s  %12s  %-28s  %s\n' sha256 bytes file "made from"; \
+	  for pair in $(call handoff_files,$*) \
+	    $(foreach mode,$(handoff_modes),:$*_$(mode).sdc); do \
+	    file=$${pair##*:}; source=build/$*/$${pair%%:*}; \
+	    if [ -z "$${pair%%:*}" ]; then source=constraints/$$file; fi; \
+	    printf '%-64s  %12d  %-28s  %s\n' $$(sha256sum < build/$*/handoff/$$file | cut -d' ' -f1) \
+	      $$(stat -c %s build/$*/handoff/$$file) $$file $$source; \
+	  done; } > $@.new
+	mv $@.new $@
 
 # the top reads the routed partition's views, or the placed one's with
 # PARTITION_VIEWS=views_place while the partition is not routed yet
@@ -225,7 +282,7 @@ endif
 # runs whatever failed before it, and the target fails at the end if any did
 signoff:
 	@failed=""; \
-	$(MAKE) $(addsuffix -eco,$(LEVELS)) track_partition-views || failed="$$failed flow"; \
+	$(MAKE) $(addsuffix -eco,$(LEVELS)) views || failed="$$failed flow"; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --record --out build/signoff/$$level -j $(THREADS) || failed="$$failed signoff/$$level"; \
 	done; \

@@ -8,6 +8,11 @@ read_db $source
 # own, because with several loaded every view gets the slow clock-to-output
 set ::timing_view 1
 
+# The top's SDC sets its drivers without asking for ::timing_view, so the
+# command does nothing while the SDC is read.
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+
 # a routed block is timed with its tree and extracted parasitics, a placed
 # one with ideal clocks
 if {[info exists ::env(VIEW_SPEF)]} {
@@ -19,6 +24,8 @@ if {[info exists ::env(VIEW_SPEF)]} {
   read_constraints
   estimate_parasitics -placement
 }
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
 
 file mkdir $views
 if {$corner eq "slow"} {

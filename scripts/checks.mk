@@ -18,6 +18,7 @@ CHECKS_DB ?= build/LEVEL/6_final.odb
 CHECKS_NETLIST ?= build/LEVEL/6_final.v
 CHECKS_SPEF ?= build/LEVEL/6_final_CORNER.spef
 endif
+CHECKS_VIEW ?= build/LEVEL/views/LEVEL_CORNER.lib
 CHECKS_GDS ?= build/LEVEL/6_final.gds
 CHECKS_CHAINS ?= build/LEVEL/reports/scan_chains.txt
 CHECKS_SYNTH ?= build/LEVEL/1_synth.v
@@ -51,9 +52,9 @@ checks_run = status=0; runs=$$((runs + 1)); $(2) > $(1) 2>&1 || status=$$?; \
 checks_verdict = if [ $$failed -ne 0 ]; then echo "$(1): FAIL ($$failed of $$runs runs)"; exit 1; fi; \
   echo "$(1): PASS ($$runs runs)"
 
-.PHONY: check-all check-flat-timing check-clk-ro check-clock-spread check-tm2 check-ir-shares check-fourstate check-scan-shift check-bad
+.PHONY: check-all check-flat-timing check-clk-ro check-clock-spread check-views check-tm2 check-ir-shares check-fourstate check-scan-shift check-bad
 
-check-all: check-flat-timing check-clk-ro check-clock-spread check-tm2 check-ir-shares check-fourstate check-scan-shift
+check-all: check-flat-timing check-clk-ro check-clock-spread check-views check-tm2 check-ir-shares check-fourstate check-scan-shift
 
 # flat timing of both levels, each mode and corner in a session of its own
 check-flat-timing:
@@ -97,6 +98,22 @@ check-clock-spread:
 	    openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/check_clock_spread.tcl); \
 	done; \
 	$(call checks_verdict,check-clock-spread)
+
+# each level's timing views read back against its routed layout at the
+# same corner
+check-views:
+	@mkdir -p $(CHECKS_OUT)
+	@failed=0; runs=0; \
+	for level in track_partition moonsnail_trg; do \
+	  for corner in slow typ fast; do \
+	    $(call checks_run,$(CHECKS_OUT)/views_$${level}_$$corner.log, \
+	      LEVEL=$$level CORNER=$$corner THREADS=$(CHECKS_THREADS) \
+	      DB=$(call checks_path,$(CHECKS_DB),$${level}) SPEF=$(call checks_path,$(CHECKS_SPEF),$${level},$${corner}) \
+	      VIEW=$(call checks_path,$(CHECKS_VIEW),$${level},$${corner}) \
+	      openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/check_views.tcl); \
+	  done; \
+	done; \
+	$(call checks_verdict,check-views)
 
 # TopMetal2 spacing (TM2.bR) on each level's GDS; the partition's grid ends
 # on TopMetal1, so it may have no TopMetal2 at all
@@ -165,6 +182,17 @@ check-bad:
 	$(call checks_expect_fail,clock_spread_late_gate, \
 	  LEVEL=moonsnail_trg CORNER=slow THREADS=$(CHECKS_THREADS) DB=$(CHECKS_CASES)/clock_spread_late_gate.odb \
 	  SPEF=$(call checks_top,$(CHECKS_SPEF),slow) openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/check_clock_spread.tcl); \
+	LEVEL=track_partition OUT=$(CHECKS_CASES)/views_two_corners THREADS=$(CHECKS_THREADS) DB=$(call checks_part,$(CHECKS_DB)) \
+	  SPEF=$(subst LEVEL,track_partition,$(CHECKS_SPEF)) CASE_OUT=$(CHECKS_CASES)/views_two_corners.lib \
+	  openroad -exit -no_init tests/cases/checks_views_two_corners.tcl > $(CHECKS_CASES)/views_two_corners_edit.log 2>&1 || true; \
+	$(call checks_expect_fail,views_two_corners, \
+	  LEVEL=track_partition CORNER=fast THREADS=$(CHECKS_THREADS) DB=$(call checks_part,$(CHECKS_DB)) \
+	  SPEF=$(call checks_part,$(CHECKS_SPEF),fast) VIEW=$(CHECKS_CASES)/views_two_corners.lib \
+	  openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/check_views.tcl); \
+	$(call checks_expect_fail,views_typ_as_fast, \
+	  LEVEL=track_partition CORNER=fast THREADS=$(CHECKS_THREADS) DB=$(call checks_part,$(CHECKS_DB)) \
+	  SPEF=$(call checks_part,$(CHECKS_SPEF),fast) VIEW=$(call checks_part,$(CHECKS_VIEW),typ) \
+	  openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/check_views.tcl); \
 	$(PYTHON_EXE) tests/cases/checks_tm2_close_straps.py $(PLATFORM)/sg13g2.map $(CHECKS_CASES)/tm2_close_straps.gds || true; \
 	$(call checks_expect_fail,tm2_close_straps, \
 	  $(PYTHON_EXE) scripts/check_tm2_spacing.py $(CHECKS_CASES)/tm2_close_straps.gds --map $(PLATFORM)/sg13g2.map); \
