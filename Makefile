@@ -114,13 +114,21 @@ build/%/5_cts.odb: build/%/4_place.odb build/%/.stamp/cts.hash
 build/%/5_1_grt.odb: build/%/5_cts.odb build/%/.stamp/grt.hash
 	$(OPENROAD_CORNERS) -log build/$*/logs/5_1_grt.log flow/route_global.tcl > /dev/null
 
-build/%/5_2_route.odb build/%/5_2_route.def: build/%/5_1_grt.odb build/%/.stamp/drt.hash
+# a stage that writes several files has one of them as its target and the
+# others follow it, since make 4.4 remade a file of a pattern rule with
+# several targets, for no reason it could name, after judging the first one
+# up to date, and so ran the finish and the ECO again on a finished build
+build/%/5_2_route.odb: build/%/5_1_grt.odb build/%/.stamp/drt.hash
 	$(OPENROAD) -log build/$*/logs/5_2_route.log flow/route_detail.tcl > /dev/null
+
+build/%/5_2_route.def: build/%/5_2_route.odb ;
 
 FINAL = 6_final.odb 6_final.def 6_final.v 6_final.gds $(addprefix spef/6_final_,slow.spef typ.spef fast.spef)
 
-$(addprefix build/%/,$(FINAL)): build/%/5_2_route.odb build/%/.stamp/finish.hash
+build/%/6_final.odb: build/%/5_2_route.odb build/%/.stamp/finish.hash
 	$(OPENROAD) -log build/$*/logs/6_finish.log flow/finish.tcl > /dev/null
+
+$(addprefix build/%/,$(filter-out 6_final.odb,$(FINAL))): build/%/6_final.odb ;
 
 # the ECO rewrites the final files in place when it repairs anything, so its
 # stamp stands for them from here on; each round mends what the one before
