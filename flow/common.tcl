@@ -24,6 +24,8 @@ set eco_hold_floor 0.03
 set eco_setup_margin 0.07
 set eco_hold_margin 0.06
 set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# strap widths by layer where they differ from the grid's width
+set strap_widths {}
 set antenna_diode sg13g2_antennanp
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set released_ports {}

@@ -68,6 +68,11 @@ set strap_layers {TopMetal1 TopMetal2}
 set grid_width 2.2
 set grid_pitch 75.6
 set grid_offset 13.6
+# the chip can join the TopMetal2 straps only at their ends, so they carry
+# the partitions' current along the die; at 2.2 um they dropped 1.32% at the
+# middle of u_part0 (run top-ir-3), and at 4.8 um, still below the 5 um of
+# the kit's wide-line spacing rule, an estimated 0.81% (top-ir-4)
+set strap_widths {TopMetal2 4.8}
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 set sram_strap_offset 5.0

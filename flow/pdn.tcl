@@ -16,7 +16,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 foreach layer $strap_layers {
-  add_pdn_stripe -grid core -layer $layer -width $grid_width -pitch $grid_pitch -offset $grid_offset
+  set width [expr {[dict exists $strap_widths $layer] ? [dict get $strap_widths $layer] : $grid_width}]
+  add_pdn_stripe -grid core -layer $layer -width $width -pitch $grid_pitch -offset $grid_offset
 }
 add_pdn_connect -grid core -layers [list Metal1 [lindex $strap_layers 0]]
 if {[llength $strap_layers] > 1} {
