@@ -52,9 +52,9 @@ checks_run = status=0; runs=$$((runs + 1)); $(2) > $(1) 2>&1 || status=$$?; \
 checks_verdict = if [ $$failed -ne 0 ]; then echo "$(1): FAIL ($$failed of $$runs runs)"; exit 1; fi; \
   echo "$(1): PASS ($$runs runs)"
 
-.PHONY: check-all check-flat-timing check-clk-ro check-clock-spread check-views check-tm2 check-ir-shares check-fourstate check-scan-shift check-bad
+.PHONY: check-all check-flat-timing check-clk-ro check-clock-spread check-views check-tm2 check-ir-shares check-fourstate check-scan-shift check-bad check-supply-sources
 
-check-all: check-flat-timing check-clk-ro check-clock-spread check-views check-tm2 check-ir-shares check-fourstate check-scan-shift
+check-all: check-flat-timing check-clk-ro check-clock-spread check-views check-tm2 check-ir-shares check-fourstate check-scan-shift check-supply-sources
 
 # flat timing of both levels, each mode and corner in a session of its own
 check-flat-timing:
@@ -114,6 +114,16 @@ check-views:
 	  done; \
 	done; \
 	$(call checks_verdict,check-views)
+
+# the committed feed points of both levels' IR-drop runs against the top's
+# routed grid
+check-supply-sources:
+	@mkdir -p $(CHECKS_OUT)
+	@failed=0; runs=0; \
+	$(call checks_run,$(CHECKS_OUT)/supply_sources.log, \
+	  scripts/check_supply_sources.sh $(call checks_top,$(CHECKS_DB)) signoff/track_partition.sources.toml \
+	    signoff/moonsnail_trg.sources.toml $(CHECKS_OUT)/supply_sources); \
+	$(call checks_verdict,check-supply-sources)
 
 # TopMetal2 spacing (TM2.bR) on each level's GDS; the partition's grid ends
 # on TopMetal1, so it may have no TopMetal2 at all
@@ -193,6 +203,9 @@ check-bad:
 	  LEVEL=track_partition CORNER=fast THREADS=$(CHECKS_THREADS) DB=$(call checks_part,$(CHECKS_DB)) \
 	  SPEF=$(call checks_part,$(CHECKS_SPEF),fast) VIEW=$(call checks_part,$(CHECKS_VIEW),typ) \
 	  openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/check_views.tcl); \
+	$(call checks_expect_fail,supply_sources_moved_point, \
+	  scripts/check_supply_sources.sh $(call checks_top,$(CHECKS_DB)) signoff/track_partition.sources.toml \
+	    tests/cases/checks_supply_sources_moved_point.toml $(CHECKS_CASES)/supply_sources); \
 	$(PYTHON_EXE) tests/cases/checks_tm2_close_straps.py $(PLATFORM)/sg13g2.map $(CHECKS_CASES)/tm2_close_straps.gds || true; \
 	$(call checks_expect_fail,tm2_close_straps, \
 	  $(PYTHON_EXE) scripts/check_tm2_spacing.py $(CHECKS_CASES)/tm2_close_straps.gds --map $(PLATFORM)/sg13g2.map); \
