@@ -134,7 +134,7 @@ $(addprefix build/%/,$(filter-out 6_final.odb,$(FINAL))): build/%/6_final.odb ;
 # stamp stands for them from here on; each round mends what the one before
 # changed and stops at once when nothing misses, and the result is then timed
 # at each corner and mode in a session of its own, as sign-off times it
-ECO_ROUNDS := 1 2 3 4
+ECO_ROUNDS := 1 2 3 4 5
 build/%/.stamp/eco.done: $(addprefix build/%/,$(FINAL)) build/%/.stamp/eco.hash
 	rm -f build/$*/reports/eco_rounds.txt
 	for round in $(ECO_ROUNDS); do \

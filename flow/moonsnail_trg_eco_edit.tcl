@@ -46,7 +46,8 @@ utl::info FLW 95 "[llength $clock_removals] clock delay cells removed"
 
 # delay cells in a chain ahead of each early branch, beside its gate,
 # stand-in or driver, by their delay at the slow corner into one such input;
-# a shortfall smaller than the least of them stays
+# each next cell is the one that leaves the least shortfall or overshoot,
+# and the chain ends when no cell would leave less
 set trimmed 0
 dict for {name shortfall} $clock_trims {
   set head [$block findInst $name]
@@ -57,11 +58,21 @@ dict for {name shortfall} $clock_trims {
   set feed [$input getNet]
   lassign [$head getLocation] x y
   set cells {}
-  foreach {master delay} $clock_trg_trim_cells {
-    while {$shortfall - $delay > -0.5 * $clock_trg_balance_limit && $shortfall > $clock_trg_balance_limit} {
-      lappend cells $master
-      set shortfall [expr {$shortfall - $delay}]
+  while {$shortfall > $clock_trg_balance_limit} {
+    set best ""
+    set best_left $shortfall
+    foreach {master delay} $clock_trg_trim_cells {
+      if {abs($shortfall - $delay) < $best_left} {
+        set best $master
+        set best_left [expr {abs($shortfall - $delay)}]
+        set best_delay $delay
+      }
     }
+    if {$best eq ""} {
+      break
+    }
+    lappend cells $best
+    set shortfall [expr {$shortfall - $best_delay}]
   }
   if {![llength $cells]} {
     continue

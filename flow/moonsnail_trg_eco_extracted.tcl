@@ -224,8 +224,8 @@ foreach {name mean} [lsort -real -decreasing -stride 2 -index 1 $trg_branches] {
   }
 }
 # a late branch that keeps its cells raises the target towards it, so that
-# the early ones are delayed to within twice the limit of it
-set trg_target [expr {max($trg_target, [tcl::mathfunc::max {*}[dict values $trg_branches]] - 2 * $clock_trg_balance_limit)}]
+# the early ones are delayed to within one and a half limits of it
+set trg_target [expr {max($trg_target, [tcl::mathfunc::max {*}[dict values $trg_branches]] - 1.5 * $clock_trg_balance_limit)}]
 utl::info FLW 94 [format "clk_trg: %d delay cells to come out of late branches, target %.3f ns" [llength $clock_removals] $trg_target]
 
 # the last round only measures, so that the layout it leaves is the one
