@@ -288,12 +288,19 @@ endif
 # every level from its sources to the final layout, then sign-off, which
 # records its figures in runs/signoff.csv, and the own checks; each step
 # runs whatever failed before it, and the target fails at the end if any did
+# the partition's sign-off runs beside the top's flow, on a share of the
+# threads
+SIGNOFF_SIDE_THREADS ?= 6
 signoff:
 	@failed=""; \
-	$(MAKE) $(addsuffix -eco,$(LEVELS)) views || failed="$$failed flow"; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --record --out build/signoff/$$level -j $(THREADS) || failed="$$failed signoff/$$level"; \
-	done; \
+	$(MAKE) track_partition-eco track_partition-views || failed="$$failed flow/track_partition"; \
+	mkdir -p build/signoff; \
+	signoff run signoff/track_partition.toml --record --out build/signoff/track_partition -j $(SIGNOFF_SIDE_THREADS) \
+	  > build/signoff/track_partition.log 2>&1 & partition_signoff=$$!; \
+	$(MAKE) moonsnail_trg-eco views || failed="$$failed flow"; \
+	wait $$partition_signoff || failed="$$failed signoff/track_partition"; \
+	cat build/signoff/track_partition.log; \
+	signoff run signoff/moonsnail_trg.toml --record --out build/signoff/moonsnail_trg -j $(THREADS) || failed="$$failed signoff/moonsnail_trg"; \
 	$(MAKE) -k check-all || failed="$$failed check-all"; \
 	for level in $(LEVELS); do \
 	  LEVEL=$$level DB=build/$$level/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl \
