@@ -111,23 +111,23 @@ foreach line [split $violators "\n"] {
     continue
   }
   set master [get_property $cell ref_name]
-  if {![regexp {^(.*_)(\d+)$} $master match stem size]} {
-    continue
-  }
   lappend resized [get_name $cell]
   set larger_found 0
-  foreach larger {2 4 8 16} {
-    if {$larger > $size && [lsearch -exact $dont_use_cells $stem$larger] < 0 && [get_lib_cells -quiet */$stem$larger] ne ""} {
-      replace_cell $cell $stem$larger
-      set larger_found 1
-      break
+  if {[regexp {^(sg13g2_.*_)(\d+)$} $master match stem size]} {
+    foreach larger {2 4 8 16} {
+      if {$larger > $size && [lsearch -exact $dont_use_cells $stem$larger] < 0 && [get_lib_cells -quiet */$stem$larger] ne ""} {
+        replace_cell $cell $stem$larger
+        set larger_found 1
+        break
+      }
     }
   }
   if {$larger_found} {
     continue
   }
 
-  # a driver at its largest size hands its loads to a buffer beside it
+  # a driver at its largest size, or an SRAM whose output the antenna
+  # diodes overload, hands its loads to a buffer beside its pin
   set driver [sta::sta_to_db_inst $cell]
   set output [sta::sta_to_db_pin $pin]
   set net [$output getNet]
@@ -143,7 +143,8 @@ foreach line [split $violators "\n"] {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $loads_net
-  $buffer setLocation {*}[$driver getLocation]
+  lassign [$output getAvgXY] found x y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
 utl::info FLW 84 "[llength $resized] drivers over the slew or capacitance limit sized up or buffered"

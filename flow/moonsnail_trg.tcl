@@ -135,4 +135,4 @@ set clock_pad_tolerance 0.05
 # loses delay cells of these kinds, in the ECO's rounds up to the last one
 set clock_trg_balance_limit 0.05
 set clock_trim_last_round 4
-set clock_trg_trim_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.32 sg13g2_dlygate4sd1_1 0.23 sg13g2_buf_2 0.12 sg13g2_buf_1 0.09}
+set clock_trg_trim_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.32 sg13g2_dlygate4sd1_1 0.23 sg13g2_buf_2 0.12}
