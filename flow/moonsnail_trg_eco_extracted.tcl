@@ -110,7 +110,7 @@ proc clock_shortfalls {clock means allowance limit {ungated_only 0} {target ""}}
       dict set shortfalls $name [expr {$target - $mean}]
     }
   }
-  utl::info FLW 92 [format "%s on the extracted layout: %d branches, means %.3f to %.3f ns, target %.3f ns, %d to delay" \
+  utl::info FLW 92 [format "%s to balance: %d branches, means %.3f to %.3f ns, target %.3f ns, %d to delay" \
     $clock [dict size $means] $earliest $latest $target [dict size $shortfalls]]
   return $shortfalls
 }
@@ -179,8 +179,10 @@ proc cell_delay {inst} {
 
 set block [ord::get_db_block]
 set sorted_means [lsort -real [dict values $trg_branches]]
+utl::info FLW 96 [format "clk_trg branches as extracted: %d, means %.3f to %.3f ns" \
+  [llength $sorted_means] [lindex $sorted_means 0] [lindex $sorted_means end]]
 set trg_target [lindex $sorted_means [expr {[llength $sorted_means] / 2}]]
-set pad_masters {}
+set pad_masters {sg13g2_buf_1}
 foreach {master delay} $clock_trg_trim_cells {
   lappend pad_masters $master
 }
