@@ -266,6 +266,56 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
      - 0
      - not run
      - --
+   * - part-cts-1
+     - track_partition
+     - make-clean-1 placement, tree hook of 58a8258
+     - global route
+     - +0.444
+     - 0.00
+     - +0.032 (fast)
+     - 0
+     - --
+     - --
+   * - part-clock-1
+     - track_partition
+     - make-clean-1 placement, tree hook and ECO of 48c7443
+     - ECO, sign-off timing only
+     - +0.597
+     - 0.00
+     - +0.067 (fast)
+     - 0
+     - 0 router violations
+     - --
+   * - top-clock-1
+     - moonsnail_trg
+     - make-clean-1 placement and partition views, tree of bcda3e4, ECO as developed to 8ed9845
+     - four ECO rounds, sign-off timing only
+     - +0.208
+     - 0.00
+     - +0.064 (fast)
+     - 0
+     - 0 router violations
+     - --
+   * - part-ir-1 to 4, top-ir-1 to 4
+     - both
+     - make-clean-1 layout, sign-off ``--only ir`` with feed points
+     - static IR drop
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - antenna-strict-1
+     - moonsnail_trg
+     - make-clean-1 GDS, the kit's antenna deck in the stricter form
+     - antenna
+     - --
+     - --
+     - --
+     - --
+     - 0 over 220, 2 over 200
+     - --
 
 Records:
 
@@ -276,3 +326,9 @@ Records:
 * Partition detailed routing
 * Top floorplan for global routing, and the first routed top
 * Top clock root, scan_en bound and threshold registers
+* Partition clock latency
+* Mutant survivors
+* Static IR drop on the real feed
+* Antennas at the partition edge
+* Flow timing against sign-off
+* Top clock balance and partition latency
