@@ -125,5 +125,5 @@ The top's ``clk_trg`` tree was rebuilt during closure, when its registers arrive
    * - DR20
      - ECO rounds only add delay, so an overshoot on one branch raises the target of all others in the next round, and cells added in the last round are never extracted.
      - minor
-     - Clock trims run in every ECO round but the last, which measures and repairs. The spread check runs on the final layout.
+     - Clock trims run in the first two of the five ECO rounds, and the last three only repair. The spread check runs on the final layout.
      - ``eco_rounds.txt`` of each build; ``check-clock-spread``

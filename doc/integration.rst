@@ -185,39 +185,29 @@ The chains are shifted with ``scan_en`` and ``test_mode`` at 1 and every clock a
 Hand-off
 --------
 
-``make`` builds the following for each level. Liberty views are written for the slow, typical and fast corners, each in a session with that corner alone.
+``make views`` writes each level's hand-off into ``build/<level>/handoff/``: the routed database, DEF, GDS and netlist, the LEF, the Liberty views and SPEF files at the slow, typical and fast corners, and the SDC of the functional and shift modes. The file ``manifest.txt`` gives each file's SHA-256 checksum, size and source, and the commit and build that made it. ``make signoff`` builds the views too.
 
-=====================  ====================================================  ===================================================
-Item                   ``track_partition``                                   ``moonsnail_trg``
-=====================  ====================================================  ===================================================
-routed database        ``build/track_partition/6_final.odb``                 ``build/moonsnail_trg/6_final.odb``
-GDS                    ``build/track_partition/6_final.gds``                 ``build/moonsnail_trg/6_final.gds``
-netlist, DEF           ``build/track_partition/6_final.{v,def}``             ``build/moonsnail_trg/6_final.{v,def}``
-SPEF per corner        ``build/track_partition/spef/6_final_<corner>.spef``  ``build/moonsnail_trg/spef/6_final_<corner>.spef``
-LEF                    ``build/track_partition/views/track_partition.lef``   not built
-Liberty per corner     ``build/track_partition/views/``                      not built
-SDC per mode           ``constraints/track_partition_<mode>.sdc``            ``constraints/moonsnail_trg_<mode>.sdc``
-=====================  ====================================================  ===================================================
+Each Liberty view is written in a session with its own corner alone, since with several corners loaded the fast view took the slow corner's clock-to-output. The views model the functional mode, without on-chip variation or clock uncertainty, which the integrator applies. The top's view is written with the partitions' views loaded. ``make check-views`` reads every view back against its routed layout at the same corner (setup and hold per input, clock-to-output, clock insertion and every port capacitance) and fails past 5 ps or 2% of a capacitance. A fast view written with the slow corner also loaded, and a typical view given as the fast one, both fail it (``make check-bad``).
 
-The register map is in Moonsnail-TRG interface, section Register map. The top that passed sign-off is that of run top-route-4, and a clean build gives the top of run make-clean-1 (section Known weaknesses).
+The register map is in Moonsnail-TRG interface, section Register map.
 
 Known weaknesses
 ----------------
 
-* The top has not been signed off from one clean build. A clean ``make signoff`` (run make-clean-1) rebuilt the partition bit for bit as run part-clean-1, but its top missed setup by 0.046 ns on five endpoints (``pix_first`` into ``u_frame.gap_count[3]``), where the top of run top-route-4 passed at +0.057 ns after four ECO rounds. The cause is the 0.6 ns spread of the top's own ``clk_trg`` leaves against port budgets that count from their mean (run record "Top clock root, scan_en bound and threshold registers"). The miss stands in the sign-off pending list.
 * The partition's ``scan_en`` tree is timed in neither mode, and the top's 7.0 ns bound ends at the partitions' ``scan_en`` pins (section Partition boundary budgets).
 * The SDCs need the sign-off command's helper file for their port budgets (section Timing constraints).
-* The top's flow reads placement parasitics that miss the detours round the background SRAMs, so the threshold unit's product registers are placed by the floorplan over the upper SRAM's east end.
-* Four control mutants survive in the sign-off samples, two at each level. The bars are met, but two of them were argued to change no port without a proof, and two were not examined.
-* OpenSTA counts antenna diodes as loads, so the flow's own reports show fanout misses (66 in the partition) that sign-off does not count.
+* The top's flow reads placement parasitics that miss the detours round the background SRAMs and read the long clock runs on the upper layers as slower than they are. The threshold unit's product registers are therefore placed by the floorplan over the upper SRAM's east end, and the top's clock tree is balanced again by the ECO on the extracted layout.
+* Two control mutants survive in the top's sample and were argued, not proved, to change no output of the top (run record "Mutant survivors"). The partition's survivors are caught by the partition's own port bench, which counts for coverage and mutants but not at a release.
+* OpenSTA counts antenna diodes as loads, so the flow's own reports show fanout misses in the partition that sign-off does not count.
+* Two nets of the top reach an antenna ratio of 200.8 and 200.1 in the kit's deck in its stricter form (limit 200, 220 allowed to stand); sign-off's antenna check does not see nets across a hardened block's edge (run record "Antennas at the partition edge").
 
 The following was not checked:
 
 * scan capture and test coverage, since only the shift through every chain is simulated and the functional bench does not exercise scan or test mode
-* the chip's grid and clocks, that is the drop of the chip's grid up to the top's supply pins and the arrival of the chip's clocks against the block's own mean arrival, from which the port budgets count
+* the chip's grid and clocks, that is the drop of the chip's grid up to the top's strap ends and the arrival of the chip's clocks against the block's own mean arrival, from which the port budgets count
 * the frame-number wrap (over 4,096 frames) in the twelve bench runs of sign-off, which a separate bench run of about 60 s and an assertion on the slot sequence cover instead
 * the design's assertions before the first reset, which the bench holds off because sign-off's netlist runs start from random states
-* the top's abstract, since no LEF or Liberty of the top is built (its pin table comes from its DEF)
+* a shift-mode timing model, since the Liberty views hold ``scan_en`` and ``test_mode`` at 0
 
 Pin tables
 ----------

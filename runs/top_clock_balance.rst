@@ -21,7 +21,7 @@ Changes
 
 The top's tree now puts every register two buffer levels below a clock gate or a stand-in buffer (``sg13g2_buf_1`` in place of a gate over up to 64 ungated registers), except under gates whose enable has an input pin in its fan-in, which keep only the levels their registers need (review finding DR15). Taps are grouped at the widest gap between neighbours, so that no group holds taps of two bands, and the tree stage pads to 0.05 ns instead of 0.10 ns.
 
-The ECO measures each branch (a gate or stand-in with its registers, a partition or SRAM tap with the partitions' latency added) on the extracted layout. It takes delay cells of the tree stage out of late branches where few others share them, and puts a chain of delay gates or ``sg13g2_buf_2`` ahead of each early branch, chosen by their delay at the slow corner, in every round but the last. The last round only measures and repairs. A new delay cell never takes the name of a removed one (round 2 of top-clock-1 stopped with DPL-0033 because a new cell took a removed cell's name, and with it its locked place).
+The ECO measures each branch (a gate or stand-in with its registers, a partition or SRAM tap with the partitions' latency added) on the extracted layout. It takes delay cells of the tree stage out of late branches where few others share them, and puts a chain of delay gates or ``sg13g2_buf_2`` ahead of each early branch, chosen by their delay at the slow corner, in the first two of its five rounds. The last three rounds only repair, since trims in the fourth round of make-clean-2 left -0.44 ns of hold at the slow corner whose repair in the fifth cost 0.05 ns of setup. A new delay cell never takes the name of a removed one (round 2 of top-clock-1 stopped with DPL-0033 because a new cell took a removed cell's name, and with it its locked place).
 
 The partition's tree builder grouped its 37 clock gates four to a buffer across the whole core and balanced every branch to the slowest. Gates are now grouped within 200 um and register clusters may reach 120 um (run record "Partition clock latency"), which took the mean register latency from 2.67 to 2.27 ns at global route (part-cts-1).
 
