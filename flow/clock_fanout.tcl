@@ -78,3 +78,45 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 utl::info FLW 83 "[llength $resized] clock buffers sized up for slew"
+
+# a leaf buffer already at its largest size whose sinks still come near
+# the limit (a wire round the background SRAMs, 156 ps at the typical corner
+# in make-clean-2) keeps its near sinks, and the others move to a copy of it
+# beside them, fed from its own input, so that they stay at the same depth
+set copied 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $clock_slew_bound} {
+    continue
+  }
+  set sink [sta::sta_to_db_pin $pin]
+  set net [$sink getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {[[$driver getMaster] getName] ne "sg13g2_buf_16" || [$driver findITerm A] eq "NULL"} {
+    continue
+  }
+  lassign [$sink getAvgXY] found x y
+  set index 0
+  while {[$block findInst clock_copy_[incr index]] ne "NULL"} {}
+  set buffer [odb::dbInst_create $block [$driver getMaster] clock_copy_$index]
+  set output [odb::dbNet_create $block clock_copy_${index}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm X] connect $output
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    if {abs($sink_x - $x) + abs($sink_y - $y) < 60 * [$block getDbUnitsPerMicron]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr copied
+}
+utl::info FLW 85 "$copied clock buffers copied beside far sinks for slew"
