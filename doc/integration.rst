@@ -70,7 +70,7 @@ The SRAMs block Metal1 to Metal4 over their area. The partition's abstract obstr
 Power grid
 ----------
 
-The partition's grid uses Metal5 and TopMetal1, and its supply pins are the TopMetal1 straps (2.2 um wide, 75.6 um pitch). Metal5 stripes 2.0 um wide at a 20 um pitch cross the memories' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). The top's grid uses TopMetal1 and TopMetal2, joins the partitions' TopMetal1 pins from TopMetal2, and puts the same Metal5 stripes over the background memories. The top's TopMetal2 straps run east-west, 2.2 um wide at a 75.6 um pitch for each rail, and are its supply pins. No TopMetal2 line is wider than 5 um, so the TopMetal2 side-by-side spacing rule has no pair to judge.
+The partition's grid uses Metal5 and TopMetal1, and its supply pins are the TopMetal1 straps (2.2 um wide, 75.6 um pitch). Metal5 stripes 2.0 um wide at a 20 um pitch cross the memories' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). The top's grid uses TopMetal1 and TopMetal2, joins the partitions' TopMetal1 pins from TopMetal2, and puts the same Metal5 stripes over the background memories. The top's TopMetal2 straps run east-west, 4.8 um wide at a 75.6 um pitch for each rail, and are its supply pins. They are wider than the TopMetal1 straps because they carry the partitions' current from the die's edges (below). No TopMetal2 line is wider than 5 um, so the TopMetal2 side-by-side spacing rule has no pair to judge.
 
 The static IR-drop limit of 3% per rail is shared out as 2.0% inside the partition and 1.0% in the top, since the drops add. Each level is signed off with its supplies where it is really fed, not over the whole length of its pins.
 
@@ -80,16 +80,18 @@ The top expects its supply at both ends of every TopMetal2 strap that spans its 
 
 ``scripts/supply_sources.tcl`` reads the routed top and writes both lists of feed points, which the two sign-off configurations include. It must be run again whenever either grid, the partition's outline or its placement in the top changes.
 
-====================  =====  =================  ================  ======================
-Rail                  Share  Fed over its pins  Fed where joined  Runs
-====================  =====  =================  ================  ======================
-partition VDD         2.0%   0.120% (1.44 mV)   0.123% (1.48 mV)  part-ir-1, part-ir-4
-partition VSS         2.0%   0.145% (1.74 mV)   0.146% (1.76 mV)  part-ir-1, part-ir-4
-top VDD               1.0%   0.285% (3.42 mV)   1.325% (15.9 mV)  top-ir-1, top-ir-3
-top VSS               1.0%   0.391% (4.69 mV)   1.324% (15.9 mV)  top-ir-1, top-ir-3
-====================  =====  =================  ================  ======================
+====================  =====  =================  =====================  ======================
+Rail                  Share  Fed over its pins  Fed where joined       Runs
+====================  =====  =================  =====================  ======================
+partition VDD         2.0%   0.120% (1.44 mV)   0.129% (1.55 mV)       part-ir-1, make-clean-2
+partition VSS         2.0%   0.145% (1.74 mV)   0.139% (1.66 mV)       part-ir-1, make-clean-2
+top VDD, 2.2 um       1.0%   0.285% (3.42 mV)   1.325% (15.9 mV)       top-ir-1, top-ir-3
+top VSS, 2.2 um       1.0%   0.391% (4.69 mV)   1.324% (15.9 mV)       top-ir-1, top-ir-3
+top VDD, 4.8 um       1.0%   --                 0.70% (8.35 mV)        make-clean-2
+top VSS, 4.8 um       1.0%   --                 0.81% (9.75 mV)        make-clean-2
+====================  =====  =================  =====================  ======================
 
-Fed at its strap ends the top misses its share, although the worst drops of the two levels add up to 1.47%, within the 3% per rail. The worst point is the middle of ``u_part0``, and most of its 15.9 mV lies along the 2.2 um TopMetal2 straps between the core's edges and the partitions. Straps of 4.8 um, still below the width at which the spacing rule applies, read 0.81% in an estimate on a copy of the routed top whose straps were widened by script (run top-ir-4). The runs are described in run record "Static IR drop on the real feed".
+Fed at its strap ends with 2.2 um TopMetal2 straps, the top missed its share. The worst point was the middle of ``u_part0``, and most of its 15.9 mV lay along the straps between the core's edges and the partitions (run record "Static IR drop on the real feed"). The straps are now 4.8 um wide, still below the width at which the spacing rule applies, and the top reads 0.81% on the real feed, so the two levels' worst drops add up to 0.95% of the 3% per rail. The remaining 2.05% is left for the chip's grid up to the strap ends.
 
 Clocks and resets
 -----------------

@@ -316,6 +316,26 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
      - --
      - 0 over 220, 2 over 200
      - --
+   * - make-clean-2
+     - both
+     - 1333937, ``make signoff`` on a fresh clone
+     - sign-off of both levels; partition passed, top failed setup and clock slew
+     - +0.386 (partition), -0.047 (top)
+     - 0.00, -0.05
+     - +0.064, +0.048 (fast)
+     - 0
+     - 0
+     - 519,187 (partition)
+   * - make-clean-3
+     - both
+     - 19ff4e9, ``make signoff`` on a fresh clone
+     - stopped at the partition's global route
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records:
 
@@ -332,3 +352,4 @@ Records:
 * Antennas at the partition edge
 * Flow timing against sign-off
 * Top clock balance and partition latency
+* Clean builds of the closure

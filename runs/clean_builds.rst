@@ -1,0 +1,35 @@
+Clean builds of the closure
+===========================
+
+Each run below is ``make signoff`` on a fresh clone of the named commit, with an empty build folder, 14 threads for the flow and the top's sign-off, and 6 for the partition's sign-off beside the top's flow.
+
+make-clean-2
+------------
+
+Commit 1333937 carried the rebuilt clock trees of both levels, the ECO that reads parasitics ahead of the constraints and balances the top's tree on the extracted layout, the corner parasitics as sign-off scales them, the top's 4.8 um TopMetal2 straps and the feed points of both levels. The partition passed sign-off (29 checks):
+
+::
+
+    figures: ... power_mw=36.676 period_ns=7.142 setup_slack_ns=0.38581 hold_slack_ns=0.063815 timed_endpoints=13562 ...
+    SIGNOFF PASS track_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The top failed two checks:
+
+::
+
+    fail setup/func/slow_1p08V_125C: -0.047268 ns (at least 0), u_background.threshold_index[1]_reg/Q to u_background.u_threshold.sum_q[10]_reg/D; 1 of 10041 endpoints miss
+    fail slew/func/typ_1p20V_25C: 156.34 ps (at most 150), u_background.u_left.ram_address[5]_reg/CLK; 2 of 2779 pins over
+
+The ECO's log shows where the setup went. Its first round found the branches between 4.057 and 5.110 ns and delayed 140 of them. Trims in the third and fourth rounds left hold misses after routing (-0.158 ns, then -0.437 ns at the slow corner, since the repair in the same round saw the new clock nets without wires), and the fifth round repaired them at a cost of 0.05 ns of setup on the threshold unit's product path:
+
+::
+
+    round 4 slow  setup wns   0.080   hold wns  -0.158   extracted
+    round 5 slow  setup wns  -0.038   hold wns  -0.437   extracted, 23 misses
+    round 5 slow  setup wns  -0.047   hold wns   0.049   rerouted 136 nets, 0 router violations
+
+The clock slew miss is a leaf buffer, already ``sg13g2_buf_16``, at (377, 302) um, whose three registers lie 111 um north on the other side of the upper background SRAM. Its wire detours round the SRAM and reads 198 ps at the slow corner, where the ECO sizes leaf buffers from 180 ps.
+
+Fixes: clock trims in the first two of the five ECO rounds only (commit 19ff4e9), and a copy of a leaf buffer at its largest size beside its far sinks, fed from its own input (commit 21950d4; 28 ps on that register in a trial on the layout of make-clean-2). A clean build of 19ff4e9 (make-clean-3) was stopped at the partition's global route once the slew miss was understood, since its top would have had the same leaf buffer.
+
+The rest of the top's sign-off on make-clean-2 passed, among it LVS with the 4.8 um straps, static IR drop at 0.70% (VDD) and 0.81% (VSS) on the strap-end feed, power, antenna, electrical, coverage and mutants.
