@@ -32,4 +32,4 @@ The clock slew miss is a leaf buffer, already ``sg13g2_buf_16``, at (377, 302) u
 
 Fixes: clock trims in the first two of the five ECO rounds only (commit 19ff4e9), and a copy of a leaf buffer at its largest size beside its far sinks, fed from its own input (commit 21950d4; 28 ps on that register in a trial on the layout of make-clean-2). A clean build of 19ff4e9 (make-clean-3) was stopped at the partition's global route once the slew miss was understood, since its top would have had the same leaf buffer.
 
-The rest of the top's sign-off on make-clean-2 passed, among it LVS with the 4.8 um straps, static IR drop at 0.70% (VDD) and 0.81% (VSS) on the strap-end feed, power, antenna, electrical, coverage and mutants.
+The rest of the top's sign-off on make-clean-2 passed (28 checks), among them DRC and LVS with the 4.8 um straps, static IR drop at 0.70% (VDD) and 0.81% (VSS) on the strap-end feed, power, antenna, electrical, coverage and mutants.
