@@ -132,9 +132,11 @@ set clock_pad_tolerance 0.05
 # on the extracted layout, a clk_trg branch more than the limit before the
 # median branch is delayed by these cells, each with its delay into a gate
 # or buffer input at the slow corner, and one more than the limit after it
-# loses delay cells of these kinds, in the ECO's first two rounds only: trims
-# in the fourth round of make-clean-2 left -0.44 ns of hold that the fifth
-# round repaired at a cost of 0.05 ns of setup
+# loses delay cells of these kinds, in the ECO's first round only: the first
+# round of make-clean-2 brought the branches from 4.06-5.11 ns to
+# 4.89-5.21 ns, and each later round's trims, legalized away from their
+# gates in crowded spots, overshot (5.02-5.75 ns after the second) and left
+# hold misses whose repair cost setup
 set clock_trg_balance_limit 0.05
-set clock_trim_last_round 2
+set clock_trim_last_round 1
 set clock_trg_trim_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.32 sg13g2_dlygate4sd1_1 0.23 sg13g2_buf_2 0.12}
