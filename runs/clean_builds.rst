@@ -33,3 +33,8 @@ The clock slew miss is a leaf buffer, already ``sg13g2_buf_16``, at (377, 302) u
 Fixes: clock trims in the first two of the five ECO rounds only (commit 19ff4e9), and a copy of a leaf buffer at its largest size beside its far sinks, fed from its own input (commit 21950d4; 28 ps on that register in a trial on the layout of make-clean-2). A clean build of 19ff4e9 (make-clean-3) was stopped at the partition's global route once the slew miss was understood, since its top would have had the same leaf buffer.
 
 The rest of the top's sign-off on make-clean-2 passed (28 checks), among them DRC and LVS with the 4.8 um straps, static IR drop at 0.70% (VDD) and 0.81% (VSS) on the strap-end feed, power, antenna, electrical, coverage and mutants.
+
+make-clean-4
+------------
+
+A fresh clone of commit 21950d4 rebuilt the partition to its sign-off, equal to make-clean-2 at every ECO round (+0.386 ns of setup and +0.064 ns of fast-corner hold after five rounds). While the top was at global placement, make-clean-2's own checks showed that the trims of the ECO's second round had overshot: the branches lay between 4.888 and 5.210 ns after the first round and between 5.023 and 5.751 ns after the second, and the final layout spread 1.19 ns at the slow corner. Trims of ``sg13g2_dlygate4sd3_1`` and ``sg13g2_buf_2`` that the legalizer had moved up to 83 um from their gates delayed 1.18 and 0.42 ns instead of 0.62 and 0.12 ns. The run was stopped, the clone was moved to commit 02c8eb5, which trims in the first round only, and ``make signoff`` was started again in it. Only the top's file of settings had changed, so every partition stage was found up to date by its input hashes and only the partition's sign-off ran again.
