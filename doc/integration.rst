@@ -96,7 +96,22 @@ Fed at its strap ends with 2.2 um TopMetal2 straps, the top missed its share. Th
 Clocks and resets
 -----------------
 
-``clk_trg`` reaches the top logic and all four partitions. The partition's tree is built inside the partition and its latency is part of the partition's timing views, so the top's tree balances the top's own registers against the partitions' clock pins with that latency allowed for. The top's tree is built by script: the pin feeds one run to each partition and SRAM and one buffer for the top's own registers, and the wait for the partitions' latency goes in as delay cells ahead of that buffer, where every path between two of the top's registers shares them. The two background SRAMs are given the partitions' latency too, so they are clocked about 2.7 ns ahead of the registers, which leaves their reads more of the cycle. ``clk_ring`` reaches only the ring node, the registers and the ring side of both handshakes in the west band. ``clk_ro`` reaches only the two pass-through stages and is built by hand as one trunk along the horizontal channel between the partitions, balanced so both stages see the same insertion delay, at most 2.7 ns. The trunk is balanced on placement parasitics, and the ECO evens the two stages again on the extracted layout, with one buffer ahead of the earlier stage's tap when their mean arrivals differ by more than 0.1 ns.
+``clk_trg`` reaches the top logic and all four partitions. The partition's tree is built inside the partition by the tree builder, with its clock gates grouped within 200 um, and its latency is part of the partition's timing views. The top's tree is built by script and balances the top's own registers against the partitions' clock pins with that latency allowed for. The pin feeds one run to each partition and SRAM and one buffer for the top's own registers, and the wait for the partitions' latency goes in as one chain of delay cells ahead of that buffer, shared by every path between two of the top's registers. Below each tap every register sits two buffer levels under a clock gate or a stand-in buffer, so gated and ungated registers are clocked alike, except under gates whose enable comes from an input pin. The tree is balanced on placement parasitics, which read the long runs on the upper layers as slower and the detours round the background SRAMs as faster than they are, so the ECO balances it again on the extracted layout: it takes delay cells out of late branches and puts delay gates ahead of early ones (run record "Top clock balance and partition latency"). The two background SRAMs are given the partitions' latency, so they are clocked about that much ahead of the registers, which leaves their reads more of the cycle.
+
+``clk_ring`` reaches only the ring node, the registers and the ring side of both handshakes in the west band, and its tree is built by the tree builder. ``clk_ro`` reaches only the two pass-through stages and is built by hand as one trunk along the horizontal channel between the partitions, balanced so both stages see the same insertion delay, at most 2.7 ns. The ECO evens the two stages again on the extracted layout, with one buffer ahead of the earlier stage's tap when their mean arrivals differ by more than 0.1 ns.
+
+The chip's tree sees each clock pin as one sink. The table gives the insertion delay from the pin to the level's own registers, as the mean with the earliest and latest register, measured on the final layout of run make-clean-4 (``make check-clock-spread``). The port budgets of section Port budgets count from that mean, so the chip's tree must balance each pin against its other sinks with the mean allowed for, that is, bring the clock to the pin earlier by that much.
+
+==========================================  =======================  =======================  =======================
+Clock and sinks                             Slow (1.08 V, 125 C)     Typical (1.20 V, 25 C)   Fast (1.32 V, -40 C)
+==========================================  =======================  =======================  =======================
+``clk_trg``, the top's registers            5.00 (4.88 to 5.19)      3.17 (3.06 to 3.29)      2.15 (2.07 to 2.24)
+``clk_trg``, inside the partition (view)    2.09                     1.35                     0.92
+``clk_ro``, pass-through stages             2.43 (2.34 to 2.46)      1.60 (1.55 to 1.62)      1.11 (1.09 to 1.12)
+``clk_ring``, ring node and registers       1.48 (1.41 to 1.65)      0.92 (0.86 to 1.02)      0.61 (0.56 to 0.68)
+==========================================  =======================  =======================  =======================
+
+Insertion delays in ns. The partition's figure is the latest register's arrival in its timing view (``max_clock_tree_path``), counted from its ``clk_trg`` pin. The top's own ``clk_trg`` registers wait for it behind the common chain of delay cells.
 
 Each reset is synchronized in its own domain. The partitions' synchronous reset is asserted with the top's trigger reset and released through the same register depth to all four.
 
