@@ -63,3 +63,16 @@ Not checked
 -----------
 
 The deck reports only gates at 200 or more, so the margin of the other nets across the edge is not known. The kit's own deck was not run here. The hook was left unchanged and no routed run followed. Hold repair after the hook made an ``sg13g2_dlygate4sd3_1`` the first gate behind 105 of the top's 192 partition output pins and behind 314 of the partition's 316 inputs, so the diodes now stand up to 135 um from the gate that they were placed for. Those nets are short and none was reported, but the hooks do not follow the later repairs.
+
+Final layout
+------------
+
+``scripts/antenna_strict.sh`` ran the stricter deck again on the top's GDS of run make-clean-4 (15 minutes on 2 threads). One net is over 200 and none over 220, so nothing is repaired:
+
+::
+
+    ok   1 nets reported, highest metal ratio 201.8
+    ok   ratio   201.8  moonsnail_trg (929.48, 1555.34) um  m1 3.5 m2 1.7 m3 196.5
+    antenna_strict: PASS (1 over 200, 1 of them up to 220)
+
+The net at (929.48, 1555.34) um lies in the west band, away from the partitions' edges, and was not traced to its name in the database.
