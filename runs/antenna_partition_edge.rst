@@ -75,4 +75,4 @@ Final layout
     ok   ratio   201.8  moonsnail_trg (929.48, 1555.34) um  m1 3.5 m2 1.7 m3 196.5
     antenna_strict: PASS (1 over 200, 1 of them up to 220)
 
-The net at (929.48, 1555.34) um lies in the west band, away from the partitions' edges, and was not traced to its name in the database.
+The net at (929.48, 1555.34) um lies in the west band. It was not traced to its name in the database, so whether it crosses a partition's edge is not known.
