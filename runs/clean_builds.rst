@@ -38,3 +38,33 @@ make-clean-4
 ------------
 
 A fresh clone of commit 21950d4 rebuilt the partition to its sign-off, equal to make-clean-2 at every ECO round (+0.386 ns of setup and +0.064 ns of fast-corner hold after five rounds). While the top was at global placement, make-clean-2's own checks showed that the trims of the ECO's second round had overshot: the branches lay between 4.888 and 5.210 ns after the first round and between 5.023 and 5.751 ns after the second, and the final layout spread 1.19 ns at the slow corner. Trims of ``sg13g2_dlygate4sd3_1`` and ``sg13g2_buf_2`` that the legalizer had moved up to 83 um from their gates delayed 1.18 and 0.42 ns instead of 0.62 and 0.12 ns. The run was stopped, the clone was moved to commit 02c8eb5, which trims in the first round only, and ``make signoff`` was started again in it. Only the top's file of settings had changed, so every partition stage was found up to date by its input hashes and only the partition's sign-off ran again.
+
+In the resumed run the ECO's first round found the top's branches between 4.057 and 5.110 ns, as in make-clean-2, and delayed 140 of them. The four rounds after it only repaired:
+
+::
+
+    round 1 slow  setup wns   0.048   hold wns   0.106   slew 390   extracted, 393 misses
+    round 2 slow  setup wns  -0.024   hold wns   0.219   slew 58    extracted, 59 misses
+    round 5 slow  setup wns   0.045   hold wns   0.219   slew 44    rerouted 6 nets, 0 router violations
+
+Both levels passed sign-off:
+
+::
+
+    SIGNOFF PASS track_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.044711 hold_slack_ns=0.068973 timed_endpoints=18181 ...
+    SIGNOFF PASS moonsnail_trg: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``signoff run --release`` passed on the partition with its record judged (30 checks). The top's clock arrival spread is 0.308 ns at the slow corner and stands open (signoff/pending).
+
+======================================  ================  ================
+Top                                     make-clean-1      make-clean-4
+======================================  ================  ================
+setup WNS, slow corner (sign-off)       -0.046 ns         +0.045 ns
+hold WNS, fast corner (sign-off)        +0.011 ns         +0.069 ns
+``clk_trg`` registers, mean (slow)      5.35 ns           5.00 ns
+``clk_trg`` registers, spread (slow)    0.795 ns          0.308 ns
+farthest port register from the mean   -0.444 ns         -0.109 ns
+======================================  ================  ================
+
+The register figures come from ``check-clock-spread`` on each run's final layout. In make-clean-4 sign-off also read 0.29 ns of clock skew, 0.16 ns of port skew, 83 ps of clock-pin slew at the typical corner, 0.80% of static IR drop on the strap-end feed and 177 mW.

@@ -336,6 +336,16 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
      - --
      - --
      - --
+   * - make-clean-4
+     - both
+     - fresh clone of 21950d4, top restarted at 02c8eb5 with the partition up to date, ``make signoff``
+     - sign-off of both levels passed; own check of the top's clock spread open
+     - +0.386 (partition), +0.045 (top)
+     - 0.00, 0.00
+     - +0.064, +0.069 (fast)
+     - 0
+     - 0
+     - 519,187 (partition), 406,168 (top)
 
 Records:
 
