@@ -197,7 +197,7 @@ Chains     Clock            Flops per chain (run make-clean-1)
 19         ``clk_ro``       pass-through stages, 260
 =========  ===============  =========================================
 
-The chains are shifted with ``scan_en`` and ``test_mode`` at 1 and every clock at 25 MHz. ``test_mode`` at 1 bypasses the three reset synchronizers, so the reset pins act directly on the registers and must stay high while the chains shift. It also disables every SRAM (``A_MEN`` at 0). In the functional mode ``test_mode`` must be tied low. A shift through every chain of both levels' final netlists was simulated with ``make check-scan-shift`` on run make-clean-1 and passed. Capture has not been simulated and no test pattern generation has been run (section Known weaknesses).
+The chains are shifted with ``scan_en`` and ``test_mode`` at 1 and every clock at 25 MHz. ``test_mode`` at 1 bypasses the three reset synchronizers, so the reset pins act directly on the registers and must stay high while the chains shift. It also disables every SRAM (``A_MEN`` at 0). In the functional mode ``test_mode`` must be tied low. A shift through every chain of both levels' final netlists was simulated with ``make check-scan-shift`` on run make-clean-4 and passed. Capture has not been simulated and no test pattern generation has been run (section Known weaknesses).
 
 Hand-off
 --------
