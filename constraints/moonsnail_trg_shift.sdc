@@ -11,8 +11,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# shift mode holds the scan enable and the test mode high
-set_case_analysis 1 [get_ports scan_en]
+# shift mode holds the test mode high, while scan_en switches between
+# shift and capture at the shift rate; it is budgeted on clk_trg, whose
+# tester edge launches it, and reaches the clk_ro and clk_ring chains on
+# those clocks' edges of the same source
 set_case_analysis 1 [get_ports test_mode]
 
 # port loads and drivers

@@ -9,8 +9,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# shift mode holds the scan enable and the test mode high
-set_case_analysis 1 [get_ports scan_en]
+# shift mode holds the test mode high, while scan_en switches between
+# shift and capture at the shift rate and is timed like any other input
 set_case_analysis 1 [get_ports test_mode]
 
 # port loads and drivers
@@ -30,3 +30,7 @@ set_input_delay {*}$outside -max 10.0 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0.0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 10.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# scan_en crosses the top's buffering first, so the partition takes it 4 ns
+# later than the top's own budget at its pin
+set_input_delay {*}$outside -max 14.0 [get_ports scan_en]

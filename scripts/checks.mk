@@ -182,6 +182,10 @@ check-bad:
 	  MODE=func CORNER=slow SDC=tests/cases/checks_flat_timing_fast_clocks.sdc \
 	  TOP_NETLIST=$(call checks_top,$(CHECKS_NETLIST)) PARTITION_NETLIST=$(call checks_part,$(CHECKS_NETLIST)) \
 	  PATHS=$(CHECKS_CASES)/flat_timing_paths.txt sta -no_splash -threads $(CHECKS_THREADS) -exit scripts/flat_timing.tcl); \
+	$(call checks_expect_fail,flat_timing_scan_en_held, \
+	  MODE=shift CORNER=fast SDC=tests/cases/checks_flat_timing_scan_en_held.sdc \
+	  TOP_NETLIST=$(call checks_top,$(CHECKS_NETLIST)) PARTITION_NETLIST=$(call checks_part,$(CHECKS_NETLIST)) \
+	  PATHS=$(CHECKS_CASES)/flat_timing_scan_en_paths.txt sta -no_splash -threads $(CHECKS_THREADS) -exit scripts/flat_timing.tcl); \
 	LEVEL=moonsnail_trg THREADS=$(CHECKS_THREADS) DB=$(call checks_top,$(CHECKS_DB)) CASE_OUT=$(CHECKS_CASES)/clk_ro_late_east.odb \
 	  openroad -exit -no_init tests/cases/checks_clk_ro_late_east.tcl > $(CHECKS_CASES)/clk_ro_late_east_edit.log 2>&1 || true; \
 	$(call checks_expect_fail,clk_ro_late_east, \

@@ -208,6 +208,42 @@ foreach {check side} {setup max hold min} {
   item [expr {$wns >= 0.0}] $check/$label [format "wns %.3f ns tns %.3f ns over %d endpoints at %s (%d port paths left out)" \
     $wns [expr {$tns * 1e9}] $misses [get_full_name [$worst pin]] $port_paths]
 }
+# In the shift mode scan_en is timed from its port to the scan enable of
+# every scan flop and clock gate, across the partitions' boundaries, which
+# the top's sign-off sees only as far as the partitions' pins. Its budget at
+# the port counts from the top's reference register, as in sign-off.
+if {$mode eq "shift"} {
+  set enables [get_pins -hierarchical -filter "lib_pin_name == SCE" *]
+  set timed [dict create]
+  foreach {side check} {max setup min hold} {
+    set enable_slack($check) ""
+    foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay $side \
+        -group_path_count [expr {2 * [llength $enables] + 1000}] -endpoint_path_count 1] {
+      set name [get_full_name [$path_end pin]]
+      set slack [expr {[$path_end slack] * 1e9}]
+      dict set timed $name $check 1
+      if {$enable_slack($check) eq "" || $slack < $enable_slack($check)} {
+        set enable_slack($check) $slack
+        set enable_pin($check) $name
+      }
+    }
+  }
+  set untimed 0
+  foreach pin $enables {
+    set name [get_full_name $pin]
+    if {![dict exists $timed $name setup] || ![dict exists $timed $name hold]} {
+      incr untimed
+    }
+  }
+  if {[llength $enables] == 0 || $enable_slack(setup) eq "" || $enable_slack(hold) eq ""} {
+    item 0 scan_en/$label "[llength $enables] scan enable pins, none timed from scan_en"
+  } else {
+    item [expr {$untimed == 0 && $enable_slack(setup) >= 0.0 && $enable_slack(hold) >= 0.0}] scan_en/$label \
+      [format "%d scan enable pins, %d untimed, setup %.3f ns at %s, hold %.3f ns at %s" [llength $enables] $untimed \
+        $enable_slack(setup) $enable_pin(setup) $enable_slack(hold) $enable_pin(hold)]
+  }
+}
+
 set paths [setting PATHS build/checks/flat_timing_${mode}_$corner.txt]
 file mkdir [file dirname $paths]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $paths

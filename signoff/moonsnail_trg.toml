@@ -62,10 +62,9 @@ scheme = "qualified"
 from = ["config_hold*", "status_hold*"]
 reason = "holding and snapshot registers load only when the acknowledge rises and stay unchanged until the next exchange"
 
-[[crossing]]
-scheme = "static"
-from = ["scan_en"]
-reason = "scan_en is low through functional operation and changes only between scan shift and capture"
+# scan_en has no entry: the search holds it at 0 as the inserted scan
+# enable in every mode, the functional mode bounds it from the pin, and the
+# shift mode times it against clk_trg
 
 [[allow]]
 what = "constant_output"
