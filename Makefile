@@ -22,6 +22,8 @@ LOCK = flock build/$*/.stamp/lock
 OPENROAD = $(LOCK) env LEVEL=$* OUT=build/$* openroad -exit -no_init -threads $(THREADS)
 OPENROAD_CORNERS = $(LOCK) env LEVEL=$* OUT=build/$* CORNERS="slow fast" openroad -exit -no_init -threads $(THREADS)
 COMMON = flow/common.tcl flow/$*.tcl constraints/$*_func.sdc
+# each stage's wall-clock time is appended to its level's log folder
+TIMED = scripts/stage_time.sh build/$*/logs/stage_times.txt
 # a level's own scripts at fixed points of each stage
 hooks = $(wildcard flow/$(1)_$(2)_pre.tcl flow/$(1)_$(2)_post.tcl) \
   $(filter-out %_pre.tcl %_post.tcl,$(wildcard flow/$(1)_$(2)_*.tcl))
@@ -93,40 +95,40 @@ build/%/.stamp/eco.hash: FORCE
 
 build/%/1_synth.v: build/%/.stamp/synth.hash $(KIT)
 	mkdir -p build/$*/logs
-	$(LOCK) env LEVEL=$* OUT=build/$* BLACKBOXES="$(filter-out $*,$(LEVELS))" CLOCK_PERIOD_PS=7142 \
+	$(TIMED) 1_synth $(LOCK) env LEVEL=$* OUT=build/$* BLACKBOXES="$(filter-out $*,$(LEVELS))" CLOCK_PERIOD_PS=7142 \
 	  yosys -q -l build/$*/logs/1_synth.log -c flow/synth.tcl > /dev/null
 
 build/%/2_floorplan.odb: build/%/1_synth.v build/%/.stamp/floorplan.hash
-	$(OPENROAD) -log build/$*/logs/2_floorplan.log flow/floorplan.tcl > /dev/null
+	$(TIMED) 2_floorplan $(OPENROAD) -log build/$*/logs/2_floorplan.log flow/floorplan.tcl > /dev/null
 
 build/%/3_pdn.odb: build/%/2_floorplan.odb build/%/.stamp/pdn.hash
-	$(OPENROAD) -log build/$*/logs/3_pdn.log flow/pdn.tcl > /dev/null
+	$(TIMED) 3_pdn $(OPENROAD) -log build/$*/logs/3_pdn.log flow/pdn.tcl > /dev/null
 
 build/%/4_1_gpl.odb: build/%/3_pdn.odb build/%/.stamp/gpl.hash
-	$(OPENROAD) -log build/$*/logs/4_1_gpl.log flow/place_global.tcl > /dev/null
+	$(TIMED) 4_1_gpl $(OPENROAD) -log build/$*/logs/4_1_gpl.log flow/place_global.tcl > /dev/null
 
 build/%/4_place.odb: build/%/4_1_gpl.odb build/%/.stamp/place.hash
-	$(OPENROAD) -log build/$*/logs/4_place.log flow/place_detail.tcl > /dev/null
+	$(TIMED) 4_place $(OPENROAD) -log build/$*/logs/4_place.log flow/place_detail.tcl > /dev/null
 
 build/%/5_cts.odb: build/%/4_place.odb build/%/.stamp/cts.hash
-	$(OPENROAD_CORNERS) -log build/$*/logs/5_cts.log flow/cts.tcl > /dev/null
+	$(TIMED) 5_cts $(OPENROAD_CORNERS) -log build/$*/logs/5_cts.log flow/cts.tcl > /dev/null
 
 build/%/5_1_grt.odb: build/%/5_cts.odb build/%/.stamp/grt.hash
-	$(OPENROAD_CORNERS) -log build/$*/logs/5_1_grt.log flow/route_global.tcl > /dev/null
+	$(TIMED) 5_1_grt $(OPENROAD_CORNERS) -log build/$*/logs/5_1_grt.log flow/route_global.tcl > /dev/null
 
 # a stage that writes several files has one of them as its target and the
 # others follow it, since make 4.4 remade a file of a pattern rule with
 # several targets, for no reason it could name, after judging the first one
 # up to date, and so ran the finish and the ECO again on a finished build
 build/%/5_2_route.odb: build/%/5_1_grt.odb build/%/.stamp/drt.hash
-	$(OPENROAD) -log build/$*/logs/5_2_route.log flow/route_detail.tcl > /dev/null
+	$(TIMED) 5_2_route $(OPENROAD) -log build/$*/logs/5_2_route.log flow/route_detail.tcl > /dev/null
 
 build/%/5_2_route.def: build/%/5_2_route.odb ;
 
 FINAL = 6_final.odb 6_final.def 6_final.v 6_final.gds $(addprefix spef/6_final_,slow.spef typ.spef fast.spef)
 
 build/%/6_final.odb: build/%/5_2_route.odb build/%/.stamp/finish.hash
-	$(OPENROAD) -log build/$*/logs/6_finish.log flow/finish.tcl > /dev/null
+	$(TIMED) 6_finish $(OPENROAD) -log build/$*/logs/6_finish.log flow/finish.tcl > /dev/null
 
 $(addprefix build/%/,$(filter-out 6_final.odb,$(FINAL))): build/%/6_final.odb ;
 
@@ -138,12 +140,12 @@ ECO_ROUNDS := 1 2 3 4 5
 build/%/.stamp/eco.done: $(addprefix build/%/,$(FINAL)) build/%/.stamp/eco.hash
 	rm -f build/$*/reports/eco_rounds.txt
 	for round in $(ECO_ROUNDS); do \
-	  $(LOCK) env LEVEL=$* OUT=build/$* CORNERS="slow fast" ECO_ROUND=$$round openroad -exit -no_init -threads $(THREADS) \
+	  $(TIMED) 6_eco_$$round $(LOCK) env LEVEL=$* OUT=build/$* CORNERS="slow fast" ECO_ROUND=$$round openroad -exit -no_init -threads $(THREADS) \
 	    -log build/$*/logs/6_eco_$$round.log flow/eco.tcl > /dev/null; \
 	done
 	rm -f build/$*/reports/eco_corners.txt
 	for mode in func shift; do for corner in slow typ fast; do \
-	  $(LOCK) env LEVEL=$* OUT=build/$* CORNER=$$corner MODE=$$mode openroad -exit -no_init -threads $(THREADS) \
+	  $(TIMED) 6_eco_report_$${mode}_$$corner $(LOCK) env LEVEL=$* OUT=build/$* CORNER=$$corner MODE=$$mode openroad -exit -no_init -threads $(THREADS) \
 	    -log build/$*/logs/6_eco_report_$${mode}_$$corner.log flow/eco_report.tcl > /dev/null; \
 	done; done
 	touch $@
@@ -295,19 +297,19 @@ signoff:
 	@failed=""; \
 	$(MAKE) track_partition-eco track_partition-views || failed="$$failed flow/track_partition"; \
 	mkdir -p build/signoff; \
-	signoff run signoff/track_partition.toml --record --out build/signoff/track_partition -j $(SIGNOFF_SIDE_THREADS) \
+	scripts/stage_time.sh build/signoff/stage_times.txt signoff_track_partition signoff run signoff/track_partition.toml --record --out build/signoff/track_partition -j $(SIGNOFF_SIDE_THREADS) \
 	  > build/signoff/track_partition.log 2>&1 & partition_signoff=$$!; \
 	$(MAKE) moonsnail_trg-eco views || failed="$$failed flow"; \
 	wait $$partition_signoff || failed="$$failed signoff/track_partition"; \
 	cat build/signoff/track_partition.log; \
-	signoff run signoff/moonsnail_trg.toml --record --out build/signoff/moonsnail_trg -j $(THREADS) || failed="$$failed signoff/moonsnail_trg"; \
-	$(MAKE) -k check-all || failed="$$failed check-all"; \
+	scripts/stage_time.sh build/signoff/stage_times.txt signoff_moonsnail_trg signoff run signoff/moonsnail_trg.toml --record --out build/signoff/moonsnail_trg -j $(THREADS) || failed="$$failed signoff/moonsnail_trg"; \
+	scripts/stage_time.sh build/signoff/stage_times.txt check_all $(MAKE) -k check-all || failed="$$failed check-all"; \
 	for level in $(LEVELS); do \
 	  LEVEL=$$level DB=build/$$level/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl \
 	    > build/$$level/reports/check_floorplan_final.txt 2>&1 || failed="$$failed check_floorplan/$$level"; \
 	  grep -E '^(ok|FAIL|check_floorplan)' build/$$level/reports/check_floorplan_final.txt || true; \
 	done; \
 	scripts/check_withdrawn.sh build || failed="$$failed check_withdrawn"; \
-	$(MAKE) pictures || failed="$$failed pictures"; \
+	scripts/stage_time.sh build/signoff/stage_times.txt pictures $(MAKE) pictures || failed="$$failed pictures"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL ($$failed )"; exit 1; fi; \
 	echo "signoff: PASS"
