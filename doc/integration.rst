@@ -142,7 +142,7 @@ File                                           Mode        Used for
 ``constraints/moonsnail_trg_shift.sdc``        scan shift  the top, with the partition's views or netlist
 =============================================  ==========  ===================================================
 
-The functional mode holds ``test_mode`` at 0, and the scan shift mode holds ``scan_en`` and ``test_mode`` at 1 with every clock at 40 ns (25 MHz). Both modes take 5% on-chip variation on cell and net delays and a hold uncertainty of 50 ps. The setup uncertainty is 3% of the period in the functional mode (0.215 ns on ``clk_trg``, 0.30 ns on ``clk_ro``, 1.5 ns on ``clk_ring``) and 1.2 ns in the shift mode. Every input is driven by ``sg13g2_buf_4`` and every output is loaded with 15 fF.
+The functional mode holds ``test_mode`` at 0, and the scan shift mode holds ``test_mode`` at 1 with every clock at 40 ns (25 MHz). In the shift mode ``scan_en`` is not held, so it is timed to every scan enable pin, and the capture paths are timed at the shift rate. Both modes take 5% on-chip variation on cell and net delays and a hold uncertainty of 50 ps. The setup uncertainty is 3% of the period in the functional mode (0.215 ns on ``clk_trg``, 0.30 ns on ``clk_ro``, 1.5 ns on ``clk_ring``) and 1.2 ns in the shift mode. Every input is driven by ``sg13g2_buf_4`` and every output is loaded with 15 fF.
 
 Port budgets count from the mean arrival of the port's clock at the level's own registers once the clock tree is built, and from the ideal clock before. The SDCs take that reference from ``at_mean_arrival``, which the installed sign-off command provides in ``/opt/signoff/sdc.tcl``, so a timing run outside this project needs that file or an equal reference. The partition's SDCs leave out the driving cells when ``timing_view`` is set, because the view writer would fold the clock driver into every arc.
 
@@ -168,7 +168,7 @@ Ports                                             Clock         Functional    Sc
 ``scan_in[18]``, ``scan_out[18]``                 ``clk_ring``  12.5 ns       10.0 ns
 ``scan_in[19]``, ``scan_out[19]``                 ``clk_ro``    2.5 ns        10.0 ns
 ``rst_trg_n``, ``rst_ro_n``, ``rst_ring_n``       none          7.0 ns bound  7.0 ns bound
-``scan_en``                                       none          7.0 ns bound  held at 1
+``scan_en``                                       ``clk_trg``   7.0 ns bound  10.0 ns in
 ``test_mode``                                     none          held at 0     held at 1
 ================================================  ============  ============  ============
 
@@ -179,9 +179,9 @@ Partition boundary budgets
 
 Every partition port is registered at the partition boundary. In the functional mode the partition is timed with 2.5 ns of input and output delay on every port against ``clk_trg``, driven by ``sg13g2_buf_4`` and loaded with 15 fF, which leaves the top about 2.5 ns for the wire from its pipe register to the partition pin. In the scan shift mode every port has 10.0 ns against ``clk_trg`` at 40 ns.
 
-``scan_en`` is the exception. It fans out to every scan flop, so the functional SDC gives it 4.0 ns of input delay and keeps 2.9 ns for the partition's own tree. The same SDC also holds ``scan_en`` at 0, and the shift SDC holds it at 1, so that budget times no path and the partition's timing views have no arc for the pin.
+``scan_en`` is the exception. It switches between shift and capture at the shift rate and fans out to every scan flop and clock gate. The functional SDC holds it at 0. The shift SDC gives it 14.0 ns of input delay, 4.0 ns more than the top's budget at its own pin, which leaves the top 4.0 ns from its pin to the partition's and the partition about 24 ns for its own tree. The partition's tree is built by the flow's electrical repair, with the pin released from case analysis in every stage that repairs. In make-clean-4 it had 474 buffers in seven levels and a worst slew of 1.11 ns at the slow corner, under the kit's 2.51 ns. The timing views model the functional mode and have no arc for the pin.
 
-At the top, ``scan_en`` reaches the registers of all three clocks and is static in the functional mode, so it is bounded like the resets: every path from the pin must arrive within 7.0 ns, clock latency left out, and it has no budget on a clock edge. A budget on ``clk_trg`` would count that clock's latency at the top's registers (about 5.4 ns, since they wait for the partitions' trees) as part of the delay into the ``clk_ro`` and ``clk_ring`` registers. Into a partition, the bound ends at the partition's ``scan_en`` pin, because the views have no arc beyond it. ``test_mode`` is static and held low in the functional mode.
+At the top, ``scan_en`` reaches the registers of all three clocks and is static in the functional mode, so it is bounded like the resets there: every path from the pin must arrive within 7.0 ns, clock latency left out, and it has no budget on a clock edge. A budget on ``clk_trg`` would count that clock's latency at the top's registers (about 5.4 ns, since they wait for the partitions' trees) as part of the delay into the ``clk_ro`` and ``clk_ring`` registers. In the shift mode the three clocks come from one tester source, and ``scan_en`` is budgeted on ``clk_trg`` with 10.0 ns. Sign-off times the top's part of it up to the partitions' pins, and the flat timing check (``make check-flat-timing``) times it from the top's pin through both levels to all 16,161 scan enable pins at the slow and fast corners. ``test_mode`` is static and held low in the functional mode.
 
 Scan
 ----
@@ -197,7 +197,7 @@ Chains     Clock            Flops per chain (run make-clean-1)
 19         ``clk_ro``       pass-through stages, 260
 =========  ===============  =========================================
 
-The chains are shifted with ``scan_en`` and ``test_mode`` at 1 and every clock at 25 MHz. ``test_mode`` at 1 bypasses the three reset synchronizers, so the reset pins act directly on the registers and must stay high while the chains shift. It also disables every SRAM (``A_MEN`` at 0). In the functional mode ``test_mode`` must be tied low. A shift through every chain of both levels' final netlists was simulated with ``make check-scan-shift`` on run make-clean-4 and passed. Capture has not been simulated and no test pattern generation has been run (section Known weaknesses).
+The chains are shifted with ``scan_en`` and ``test_mode`` at 1 and every clock at 25 MHz, and capture takes one edge with ``scan_en`` at 0. ``test_mode`` at 1 bypasses the three reset synchronizers, so the reset pins act directly on the registers and must stay high while the chains shift. It also disables every SRAM (``A_MEN`` at 0). In the functional mode ``test_mode`` must be tied low. A shift through every chain of both levels' final netlists was simulated with ``make check-scan-shift`` on run make-clean-4 and passed. Capture has not been simulated and no test pattern generation has been run (section Known weaknesses).
 
 Hand-off
 --------
@@ -211,7 +211,6 @@ The register map is in Moonsnail-TRG interface, section Register map.
 Known weaknesses
 ----------------
 
-* The partition's ``scan_en`` tree is timed in neither mode, and the top's 7.0 ns bound ends at the partitions' ``scan_en`` pins (section Partition boundary budgets).
 * The SDCs need the sign-off command's helper file for their port budgets (section Timing constraints).
 * The top's flow reads placement parasitics that miss the detours round the background SRAMs and read the long clock runs on the upper layers as slower than they are. The threshold unit's product registers are therefore placed by the floorplan over the upper SRAM's east end, and the top's clock tree is balanced again by the ECO on the extracted layout.
 * Two control mutants survive in the top's sample and were argued, not proved, to change no output of the top (run record "Mutant survivors"). The partition's survivors are caught by the partition's own port bench, which counts for coverage and mutants but not at a release.
@@ -224,7 +223,7 @@ The following was not checked:
 * the chip's grid and clocks, that is the drop of the chip's grid up to the top's strap ends and the arrival of the chip's clocks against the block's own mean arrival, from which the port budgets count
 * the frame-number wrap (over 4,096 frames) in the twelve bench runs of sign-off, which a separate bench run of about 60 s and an assertion on the slot sequence cover instead
 * the design's assertions before the first reset, which the bench holds off because sign-off's netlist runs start from random states
-* a shift-mode timing model, since the Liberty views hold ``scan_en`` and ``test_mode`` at 0
+* a shift-mode timing model, since the Liberty views model the functional mode, which holds ``scan_en`` and ``test_mode`` at 0
 
 Pin tables
 ----------
