@@ -65,7 +65,7 @@ Chains             Clock domain          Contents
 19                 ``clk_ro``            pass-through stages
 =================  ====================  =================================
 
-Each chain stays in one clock domain. The scan shift mode holds ``scan_en`` and ``test_mode`` at 1, with every clock at 40 ns.
+Each chain stays in one clock domain. In the scan shift mode ``test_mode`` is held at 1 and every clock runs at 40 ns, while ``scan_en`` selects shift (1) or capture (0) and is timed against ``clk_trg``.
 
 Resets and blind windows
 ------------------------
