@@ -196,39 +196,58 @@ $(TOP_VIEWS): build/moonsnail_trg/.stamp/views.done ;
 $(VIEWS_PLACE): build/track_partition/.stamp/views_place.done ;
 
 # the hand-off of each level: the routed database and its layout, netlist,
-# parasitics and views at each corner, and the SDC of each mode, with a
-# manifest of checksums and of the run that made them
+# parasitics and views at each corner, and the SDC of each mode and corner,
+# with a manifest of checksums and of the run that made them
 handoff_files = 6_final.odb:$(1).odb 6_final.def:$(1).def 6_final.gds:$(1).gds 6_final.v:$(1).v \
   views/$(1).lef:$(1).lef \
   $(foreach corner,slow typ fast,views/$(1)_$(corner).lib:$(1)_$(corner).lib spef/6_final_$(corner).spef:$(1)_$(corner).spef)
 handoff_modes = func shift
+handoff_corners = slow typ fast
 views: $(foreach level,$(LEVELS),build/$(level)/handoff/manifest.txt)
 
-build/%/.stamp/handoff.hash: FORCE
-	@$(call refresh,$(foreach mode,$(handoff_modes),constraints/$*_$(mode).sdc))
+# The SDCs are generated at each corner from the routed level, because the
+# register pin that a port budget counts from is chosen by its clock arrival
+# at that corner. The hand-off is redone when any file that it is made from
+# changes in content, the level's loader and the partition's views for the
+# generator included.
+handoff_inputs = $(foreach pair,$(call handoff_files,$(1)),build/$(1)/$(firstword $(subst :, ,$(pair)))) \
+  $(foreach mode,$(handoff_modes),constraints/$(1)_$(mode).sdc) scripts/handoff_sdc.tcl flow/common.tcl flow/$(1).tcl
+handoff_inputs_moonsnail_trg = $(VIEWS)
+build/moonsnail_trg/.stamp/handoff.hash: $(VIEWS)
 
-build/%/handoff/manifest.txt: build/%/.stamp/eco.done build/%/.stamp/views.done build/%/.stamp/handoff.hash
+build/%/.stamp/handoff.hash: build/%/.stamp/eco.done build/%/.stamp/views.done FORCE
+	@$(call refresh,$(call handoff_inputs,$*) $(handoff_inputs_$*))
+
+handoff_line = printf '%-64s  %12d  %-30s  %s\n' $$(sha256sum < build/$*/handoff/$(1) | cut -d' ' -f1) \
+  $$(stat -c %s build/$*/handoff/$(1)) $(1) "$(2)"
+
+build/%/handoff/manifest.txt: build/%/.stamp/handoff.hash
 	rm -rf build/$*/handoff
 	mkdir -p build/$*/handoff
 	for pair in $(call handoff_files,$*); do \
 	  cp build/$*/$${pair%%:*} build/$*/handoff/$${pair##*:}; \
 	done
-	cp $(foreach mode,$(handoff_modes),constraints/$*_$(mode).sdc) build/$*/handoff/
+	for mode in $(handoff_modes); do for corner in $(handoff_corners); do \
+	  $(LOCK) env LEVEL=$* OUT=build/$* MODE=$$mode CORNER=$$corner TARGET=build/$*/handoff/$*_$${mode}_$$corner.sdc \
+	    openroad -exit -no_init -threads $(THREADS) -log build/$*/logs/handoff_sdc_$${mode}_$$corner.log \
+	    scripts/handoff_sdc.tcl > /dev/null; \
+	done; done
 	commit=$$(git rev-parse HEAD) && \
-	changed=$$(git status --porcelain -- Makefile flow constraints rtl | cut -c4- | paste -sd ' ' -) && \
+	changed=$$(git status --porcelain -- Makefile flow constraints rtl scripts/handoff_sdc.tcl | cut -c4- | paste -sd ' ' -) && \
 	{ echo "hand-off of $*"; \
 	  echo "commit  $$commit$${changed:+, with local changes to $$changed}"; \
 	  echo "build   $$(readlink -f build), final database of $$(date -u -r build/$*/6_final.odb '+%Y-%m-%d %H:%M UTC')"; \
 	  echo "written $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	  echo; \
-	  printf '%-64s  %12s  %-28s  %s\n' sha256 bytes file "made from"; \
-	  for pair in $(call handoff_files,$*) \
-	    $(foreach mode,$(handoff_modes),:$*_$(mode).sdc); do \
-	    file=$${pair##*:}; source=build/$*/$${pair%%:*}; \
-	    if [ -z "$${pair%%:*}" ]; then source=constraints/$$file; fi; \
-	    printf '%-64s  %12d  %-28s  %s\n' $$(sha256sum < build/$*/handoff/$$file | cut -d' ' -f1) \
-	      $$(stat -c %s build/$*/handoff/$$file) $$file $$source; \
-	  done; } > $@.new
+	  printf '%-64s  %12s  %-30s  %s\n' sha256 bytes file "made from"; \
+	  for pair in $(call handoff_files,$*); do \
+	    file=$${pair##*:}; \
+	    $(call handoff_line,$$file,build/$*/$${pair%%:*}); \
+	  done; \
+	  for mode in $(handoff_modes); do for corner in $(handoff_corners); do \
+	    file=$*_$${mode}_$$corner.sdc; \
+	    $(call handoff_line,$$file,scripts/handoff_sdc.tcl from constraints/$*_$$mode.sdc); \
+	  done; done; } > $@.new
 	mv $@.new $@
 
 # the top reads the routed partition's views, or the placed one's with

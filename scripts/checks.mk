@@ -23,6 +23,8 @@ CHECKS_GDS ?= build/LEVEL/6_final.gds
 CHECKS_CHAINS ?= build/LEVEL/reports/scan_chains.txt
 CHECKS_SYNTH ?= build/LEVEL/1_synth.v
 CHECKS_IR_REPORT ?= build/signoff/LEVEL/report.json
+CHECKS_SIGNOFF_REPORT ?= build/signoff/LEVEL/report.json
+CHECKS_HANDOFF ?= build/LEVEL/handoff
 
 checks_path = $(subst CORNER,$(3),$(subst LEVEL,$(2),$(1)))
 checks_part = $(call checks_path,$(1),track_partition,$(2))
@@ -52,9 +54,9 @@ checks_run = status=0; runs=$$((runs + 1)); $(2) > $(1) 2>&1 || status=$$?; \
 checks_verdict = if [ $$failed -ne 0 ]; then echo "$(1): FAIL ($$failed of $$runs runs)"; exit 1; fi; \
   echo "$(1): PASS ($$runs runs)"
 
-.PHONY: check-all check-flat-timing check-clk-ro check-clock-spread check-views check-tm2 check-ir-shares check-fourstate check-scan-shift check-bad check-supply-sources
+.PHONY: check-all check-flat-timing check-clk-ro check-clock-spread check-views check-handoff-sdc check-tm2 check-ir-shares check-fourstate check-scan-shift check-bad check-supply-sources
 
-check-all: check-flat-timing check-clk-ro check-clock-spread check-views check-tm2 check-ir-shares check-fourstate check-scan-shift check-supply-sources
+check-all: check-flat-timing check-clk-ro check-clock-spread check-views check-handoff-sdc check-tm2 check-ir-shares check-fourstate check-scan-shift check-supply-sources
 
 # flat timing of both levels, each mode and corner in a session of its own
 check-flat-timing:
@@ -114,6 +116,23 @@ check-views:
 	  done; \
 	done; \
 	$(call checks_verdict,check-views)
+
+# each level's hand-off SDCs read alone with its hand-off netlist, Liberty
+# and parasitics, against sign-off's slack of the same mode and corner
+check-handoff-sdc:
+	@mkdir -p $(CHECKS_OUT)
+	@failed=0; runs=0; \
+	for level in track_partition moonsnail_trg; do \
+	  for mode in func shift; do \
+	    for corner in slow typ fast; do \
+	      $(call checks_run,$(CHECKS_OUT)/handoff_sdc_$${level}_$${mode}_$$corner.log, \
+	        LEVEL=$$level MODE=$$mode CORNER=$$corner HANDOFF=$(call checks_path,$(CHECKS_HANDOFF),$${level}) \
+	        BLOCK_HANDOFF=$(subst LEVEL,MASTER,$(CHECKS_HANDOFF)) REPORT=$(call checks_path,$(CHECKS_SIGNOFF_REPORT),$${level}) \
+	        sta -no_splash -threads $(CHECKS_THREADS) -exit scripts/check_handoff_sdc.tcl); \
+	    done; \
+	  done; \
+	done; \
+	$(call checks_verdict,check-handoff-sdc)
 
 # the committed feed points of both levels' IR-drop runs against the top's
 # routed grid
@@ -203,6 +222,14 @@ check-bad:
 	  LEVEL=track_partition CORNER=fast THREADS=$(CHECKS_THREADS) DB=$(call checks_part,$(CHECKS_DB)) \
 	  SPEF=$(call checks_part,$(CHECKS_SPEF),fast) VIEW=$(call checks_part,$(CHECKS_VIEW),typ) \
 	  openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/check_views.tcl); \
+	rm -f $(CHECKS_CASES)/handoff_sdc_swapped_reference.sdc; \
+	HANDOFF=$(call checks_part,$(CHECKS_HANDOFF)) SDC=$(call checks_part,$(CHECKS_HANDOFF))/track_partition_func_slow.sdc \
+	  CASE_OUT=$(CHECKS_CASES)/handoff_sdc_swapped_reference.sdc \
+	  sta -no_splash -exit tests/cases/checks_handoff_sdc_swapped_reference.tcl > $(CHECKS_CASES)/handoff_sdc_swapped_reference_edit.log 2>&1 || true; \
+	$(call checks_expect_fail,handoff_sdc_swapped_reference, \
+	  LEVEL=track_partition MODE=func CORNER=slow HANDOFF=$(call checks_part,$(CHECKS_HANDOFF)) \
+	  SDC=$(CHECKS_CASES)/handoff_sdc_swapped_reference.sdc REPORT=$(call checks_part,$(CHECKS_SIGNOFF_REPORT)) \
+	  sta -no_splash -threads $(CHECKS_THREADS) -exit scripts/check_handoff_sdc.tcl); \
 	$(call checks_expect_fail,supply_sources_moved_point, \
 	  scripts/check_supply_sources.sh $(call checks_top,$(CHECKS_DB)) signoff/track_partition.sources.toml \
 	    tests/cases/checks_supply_sources_moved_point.toml $(CHECKS_CASES)/supply_sources); \
