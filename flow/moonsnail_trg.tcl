@@ -24,13 +24,14 @@ set block_grid {
   {u_part2 R180 west south}
   {u_part3 MX   east south}
 }
-# background SRAMs stacked from the south edge of the west band, both with
-# their pins (south at R0) turned north towards their logic; the lower one's
-# logic fills the channel, and only its links to the rest cross the upper one
+# background SRAMs stacked from the south edge of the west band with their
+# pins (south at R0) facing each other, so that the logic of both halves and
+# the threshold unit share the channel between them and only the unit's links
+# to the rest of the top pass the upper SRAM, round its east end
 set sram_channel 250.0
 set sram_stack {
   {u_background.u_right.* MX}
-  {u_background.u_left.*  MX}
+  {u_background.u_left.*  R0}
 }
 
 # register blocks placed ahead of global placement: the pass-through stages

@@ -165,17 +165,16 @@ dict for {inst sides} $source_sides {
 }
 lappend register_blocks $sources [expr {$west_x - $macro_halo}] -1 upper
 
-# the threshold unit's product registers over the east end of the upper
-# background SRAM: its operands come from the read registers of both SRAMs,
-# and those of the lower one reach it only round that end, since the SRAM
-# blocks Metal1 to Metal4. Placed freely, the registers sat beside the
-# broadcast sources 1,200 um north, and the product logic with them, which
-# global routing timed 1.4 ns over the period (top-route-3).
-set upper_sram [lindex $blocks end]
+# the threshold unit's product registers in the middle of the channel
+# between the background SRAMs, at its east end. With both SRAMs facing the
+# channel, the unit's operands and its select stay there. Over the upper
+# SRAM, the select crossed it round its east end to the lower half's word
+# multiplexer and the selected word crossed back, 1.4 ns of buffering and
+# 1.35 ns of repeaters on the worst path of make-clean-4.
+lassign [lrange $blocks end-1 end] lower_sram upper_sram
 set sram_east [expr {double([[$upper_sram getBBox] xMax]) / $dbu}]
-# about 50 um over the SRAM, clear of its own read and write registers
-set sram_north [expr {double([[$upper_sram getBBox] yMax]) / $dbu + 50.0}]
-lappend register_blocks [db_insts [get_cells $threshold_registers]] $sram_east -1 sram
+set channel_middle [expr {(double([[$lower_sram getBBox] yMax]) + double([[$upper_sram getBBox] yMin])) / 2 / $dbu}]
+lappend register_blocks [db_insts [get_cells $threshold_registers]] $sram_east -1 channel
 
 set row_orient {}
 foreach row [$block getRows] {
@@ -198,8 +197,8 @@ foreach {insts edge direction anchor} $register_blocks {
   set gap [expr {$anchor eq "split" ? $gap_rows : 0}]
   if {$anchor eq "north"} {
     set first_row [expr {$core_lly + (floor(($core_ury - $core_lly) / $row_height + 1e-6) - $rows) * $row_height}]
-  } elseif {$anchor eq "sram"} {
-    set first_row [expr {$core_lly + ceil(($sram_north - $core_lly) / $row_height) * $row_height}]
+  } elseif {$anchor eq "channel"} {
+    set first_row [expr {$core_lly + round(($channel_middle - $core_lly) / $row_height - $rows / 2.0) * $row_height}]
   } elseif {$anchor eq "upper"} {
     set first_row [expr {$core_lly + round((($line_y + $top) / 2 - $core_lly) / $row_height - $rows / 2.0) * $row_height}]
   } else {
