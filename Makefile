@@ -161,9 +161,11 @@ track_partition-views-place: $(VIEWS_PLACE)
 track_partition-abstract: track_partition-views
 moonsnail_trg-views: $(TOP_VIEWS)
 
-# the top's timing model is written with the partition's views loaded
-abstract_inputs_moonsnail_trg = $(VIEWS)
-build/moonsnail_trg/.stamp/abstract.hash: $(VIEWS)
+# the top's timing model is written from the flat design, so it takes in
+# the partition's routed netlist and parasitics
+abstract_inputs_moonsnail_trg = flow/abstract_flat.tcl flow/flat_design.tcl flow/stitch_spef.py \
+  build/track_partition/6_final.v $(foreach corner,slow typ fast,build/track_partition/spef/6_final_$(corner).spef)
+build/moonsnail_trg/.stamp/abstract.hash: build/track_partition/.stamp/eco.done
 
 build/%/.stamp/abstract.hash: FORCE
 	@$(call refresh,flow/abstract.tcl flow/common.tcl flow/$*.tcl constraints/$*_func.sdc $(abstract_inputs_$*))
@@ -171,6 +173,10 @@ build/%/.stamp/abstract.hash: FORCE
 # Each corner is written in a session of its own. A view replaces the old
 # one only when it differs, because the top's floorplan depends on the
 # partition's views by date, and a stamp stands for the step.
+replace_views = for name in $(call view_files,$(1)); do \
+	  cmp -s $(2).new/$$name $(2)/$$name || mv $(2).new/$$name $(2)/; \
+	done && \
+	rm -rf $(2).new
 write_views = rm -rf $(2).new && mkdir -p $(2) && \
 	for corner in slow typ fast; do \
 	  flock build/$(1)/.stamp/lock env CORNER=$$corner LEVEL=$(1) OUT=build/$(1) \
@@ -178,13 +184,27 @@ write_views = rm -rf $(2).new && mkdir -p $(2) && \
 	    openroad -exit -no_init -threads $(THREADS) -log build/$(1)/logs/$(5)_$$corner.log \
 	    flow/abstract.tcl > /dev/null; \
 	done && \
-	for name in $(call view_files,$(1)); do \
-	  cmp -s $(2).new/$$name $(2)/$$name || mv $(2).new/$$name $(2)/; \
-	done && \
-	rm -rf $(2).new
+	$(call replace_views,$(1),$(2))
 
 build/%/.stamp/views.done: build/%/.stamp/eco.done build/%/.stamp/abstract.hash
 	$(call write_views,$*,build/$*/views,build/$*/6_final.odb,VIEW_SPEF=build/$*/spef/6_final_$$corner.spef,6_views)
+	touch $@
+
+# the top's LEF from its routed database, and its timing model at each
+# corner from the flat design
+build/moonsnail_trg/.stamp/views.done: build/moonsnail_trg/.stamp/eco.done build/moonsnail_trg/.stamp/abstract.hash
+	rm -rf build/moonsnail_trg/views.new
+	mkdir -p build/moonsnail_trg/views build/moonsnail_trg/views.new
+	flock build/moonsnail_trg/.stamp/lock openroad -exit -no_init -log build/moonsnail_trg/logs/6_views_lef.log \
+	  <(printf 'read_db %s\nwrite_abstract_lef -bloat_occupied_layers %s\n' \
+	    build/moonsnail_trg/6_final.odb build/moonsnail_trg/views.new/moonsnail_trg.lef) > /dev/null
+	for corner in slow typ fast; do \
+	  flock build/moonsnail_trg/.stamp/lock env CORNER=$$corner VIEW_DIR=build/moonsnail_trg/views.new \
+	    TOP_NETLIST=build/moonsnail_trg/6_final.v TOP_SPEF=build/moonsnail_trg/spef/6_final_$$corner.spef \
+	    PARTITION_NETLIST=build/track_partition/6_final.v PARTITION_SPEF=build/track_partition/spef/6_final_$$corner.spef \
+	    sta -no_splash -threads $(THREADS) -exit flow/abstract_flat.tcl > build/moonsnail_trg/logs/6_views_$$corner.log; \
+	done
+	$(call replace_views,moonsnail_trg,build/moonsnail_trg/views)
 	touch $@
 
 build/track_partition/.stamp/views_place.done: build/track_partition/4_place.odb build/track_partition/.stamp/abstract.hash

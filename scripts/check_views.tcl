@@ -1,5 +1,8 @@
 # LEVEL=<level> CORNER=<slow|typ|fast> DB=<odb> SPEF=<spef> VIEW=<lib>
 # openroad -exit -no_init scripts/check_views.tcl
+# LEVEL=moonsnail_trg CORNER=<slow|typ|fast> NETLIST=<v> SPEF=<spef>
+# PARTITION_NETLIST=<v> PARTITION_SPEF=<spef> VIEW=<lib>
+# sta -exit scripts/check_views.tcl
 set failures 0
 proc item {ok name detail} {
   global failures
@@ -21,12 +24,22 @@ proc give_up {message} {
 set time_tolerance 0.005
 set capacitance_tolerance 0.02
 
-foreach name {LEVEL CORNER DB SPEF VIEW} {
+# A level with hardened blocks is timed flat, from the routed netlists and
+# parasitics of both levels, and not from its database with the blocks'
+# views. Those views hold scalar constraints and a clock latency timed from
+# an ideal edge at the block's pin, so the slew that the top brings there
+# moved the latest clk_trg latency by up to 14 ps and the setup and hold of
+# the scan inputs by up to 0.29 ns on the layout of make-clean-4. They also
+# have no arc from a pin that the block's own SDC holds constant (scan_en),
+# while the top's SDC bounds that pin to every register.
+set flat [info exists ::env(PARTITION_NETLIST)]
+set inputs [expr {$flat ? {NETLIST SPEF PARTITION_NETLIST PARTITION_SPEF VIEW} : {DB SPEF VIEW}}]
+foreach name [concat LEVEL CORNER $inputs] {
   if {![info exists ::env($name)]} {
     give_up "$name is not set"
   }
 }
-foreach file [list $::env(DB) $::env(SPEF) $::env(VIEW)] {
+foreach file [lmap name $inputs {set ::env($name)}] {
   if {![file readable $file]} {
     give_up "missing input '$file'"
   }
@@ -219,38 +232,38 @@ if {[catch {read_view $::env(VIEW)} view]} {
 }
 set ports [dict get $view ports]
 set arcs [dict get $view arcs]
-set ::env(OUT) [file dirname $::env(DB)]
-if {[catch {source flow/common.tcl} message]} {
-  give_up $message
+if {$flat} {
+  set level $::env(LEVEL)
+  set corner $::env(CORNER)
+  if {$level ne "moonsnail_trg"} {
+    give_up "only moonsnail_trg is timed flat"
+  }
+  source flow/flat_design.tcl
+  if {[catch {read_flat_design $corner $::env(NETLIST) $::env(PARTITION_NETLIST)} message]} {
+    give_up $message
+  }
+  set layout "$::env(NETLIST) with $::env(PARTITION_NETLIST)"
+} else {
+  set ::env(OUT) [file dirname $::env(DB)]
+  if {[catch {source flow/common.tcl} message]} {
+    give_up $message
+  }
+  if {[llength $block_masters]} {
+    give_up "$level holds [join $block_masters], so it is timed flat: set PARTITION_NETLIST and PARTITION_SPEF"
+  }
+  read_db $::env(DB)
+  set layout $::env(DB)
 }
 if {[dict get $view cell] ne $level} {
   give_up "the view models cell [dict get $view cell], not $level"
 }
-
-# clock latency inside the hard blocks, from their own views
-set block_latency [dict create]
-foreach block $block_masters {
-  set file build/$block/$block_views/${block}_$corner.lib
-  if {[catch {read_view $file} block_view]} {
-    give_up "$file: $block_view"
-  }
-  dict for {arc tables} [dict get $block_view arcs] {
-    lassign $arc pin related type
-    if {$type in {min_clock_tree_path max_clock_tree_path}} {
-      dict for {edge table} $tables {
-        dict set block_latency [list $block $pin [string range $type 0 2] $edge] [lindex [dict get $table values] 0]
-      }
-    }
-  }
-}
-puts "check_views $corner: $::env(VIEW) against $::env(DB)"
+puts "check_views $corner: $::env(VIEW) against $layout"
 
 # Timed as write_timing_model times the block: without the SDC's port
 # drivers, loads, delays and derates. The SDC's delays are kept out rather
 # than unset, because OpenSTA fails after an input delay with a reference pin
 # is removed, and the loads are cleared before the SPEF is read, because
 # parasitics read earlier keep the SDC's load in the net.
-read_db $::env(DB)
 set ::clock_tree_built 1
 set ::timing_view 1
 set left_out {set_driving_cell set_input_delay set_output_delay}
@@ -258,7 +271,11 @@ foreach command $left_out {
   rename $command kept_$command
   proc $command {args} {}
 }
-read_constraints
+if {$flat} {
+  read_sdc constraints/${level}_func.sdc
+} else {
+  read_constraints
+}
 foreach command $left_out {
   rename $command {}
   rename kept_$command $command
@@ -281,16 +298,30 @@ foreach launch [all_clocks] {
     }
   }
 }
-read_spef $::env(SPEF)
-puts "parasitics: $::env(SPEF)"
+if {$flat} {
+  if {[catch {read_flat_parasitics $::env(SPEF) $::env(PARTITION_SPEF)} message]} {
+    give_up $message
+  }
+  puts "parasitics: $::env(SPEF), $::env(PARTITION_SPEF) at each partition"
+} else {
+  read_spef $::env(SPEF)
+  puts "parasitics: $::env(SPEF)"
+}
 sta::worst_slack -max
 
+# a flat netlist names each port's net after the port
 proc port_capacitance {port} {
-  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  global flat
+  if {$flat} {
+    set net [sta::find_net [get_full_name $port]]
+  } else {
+    set bterm_net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    set net [expr {$bterm_net eq "NULL" ? "NULL" : [sta::find_net [$bterm_net getName]]}]
+  }
   if {$net eq "NULL"} {
     return 0.0
   }
-  return [expr {[[sta::find_net [$net getName]] capacitance [sta::cmd_scene] max] * 1e12}]
+  return [expr {[$net capacitance [sta::cmd_scene] max] * 1e12}]
 }
 
 # every measured value against the view, per kind of arc
@@ -351,8 +382,7 @@ foreach port [all_outputs] {
   }
 }
 
-# earliest and latest clock latency at any register or block pin, the
-# block's own tree included
+# earliest and latest clock latency at any register
 foreach clock [all_clocks] {
   set pins [all_registers -clock $clock -clock_pins]
   foreach edge {rise fall} symbol {^ v} time [$clock waveform] {
@@ -363,9 +393,7 @@ foreach clock [all_clocks] {
         if {$path eq "NULL" || ![string match "* [get_name $clock] $symbol (clock prop)*" [$path tag]]} {
           continue
         }
-        set inside [list [get_name [get_lib_cells -of_objects [$pin instance]]] [get_name [$pin port]] $bound cell_$edge]
-        set internal [expr {[dict exists $block_latency $inside] ? [dict get $block_latency $inside] : 0.0}]
-        lappend times [expr {([$path arrival] - $time) * 1e9 + $internal}]
+        lappend times [expr {([$path arrival] - $time) * 1e9}]
       }
       if {[llength $times]} {
         foreach source [$clock sources] {

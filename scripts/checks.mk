@@ -100,18 +100,25 @@ check-clock-spread:
 	$(call checks_verdict,check-clock-spread)
 
 # each level's timing views read back against its routed layout at the
-# same corner
+# same corner, the top's against the flat design
+check_views_top = LEVEL=moonsnail_trg CORNER=$(2) NETLIST=$(call checks_top,$(CHECKS_NETLIST)) \
+  SPEF=$(call checks_top,$(CHECKS_SPEF),$(2)) PARTITION_NETLIST=$(call checks_part,$(CHECKS_NETLIST)) \
+  PARTITION_SPEF=$(call checks_part,$(CHECKS_SPEF),$(2)) VIEW=$(1) \
+  sta -no_splash -threads $(CHECKS_THREADS) -exit scripts/check_views.tcl
+
 check-views:
 	@mkdir -p $(CHECKS_OUT)
 	@failed=0; runs=0; \
-	for level in track_partition moonsnail_trg; do \
-	  for corner in slow typ fast; do \
-	    $(call checks_run,$(CHECKS_OUT)/views_$${level}_$$corner.log, \
-	      LEVEL=$$level CORNER=$$corner THREADS=$(CHECKS_THREADS) \
-	      DB=$(call checks_path,$(CHECKS_DB),$${level}) SPEF=$(call checks_path,$(CHECKS_SPEF),$${level},$${corner}) \
-	      VIEW=$(call checks_path,$(CHECKS_VIEW),$${level},$${corner}) \
-	      openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/check_views.tcl); \
-	  done; \
+	for corner in slow typ fast; do \
+	  $(call checks_run,$(CHECKS_OUT)/views_track_partition_$$corner.log, \
+	    LEVEL=track_partition CORNER=$$corner THREADS=$(CHECKS_THREADS) \
+	    DB=$(call checks_part,$(CHECKS_DB)) SPEF=$(call checks_part,$(CHECKS_SPEF),$$corner) \
+	    VIEW=$(call checks_part,$(CHECKS_VIEW),$$corner) \
+	    openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/check_views.tcl); \
+	done; \
+	for corner in slow typ fast; do \
+	  $(call checks_run,$(CHECKS_OUT)/views_moonsnail_trg_$$corner.log, \
+	    $(call check_views_top,$(call checks_top,$(CHECKS_VIEW),$$corner),$$corner)); \
 	done; \
 	$(call checks_verdict,check-views)
 
@@ -203,6 +210,11 @@ check-bad:
 	  LEVEL=track_partition CORNER=fast THREADS=$(CHECKS_THREADS) DB=$(call checks_part,$(CHECKS_DB)) \
 	  SPEF=$(call checks_part,$(CHECKS_SPEF),fast) VIEW=$(call checks_part,$(CHECKS_VIEW),typ) \
 	  openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/check_views.tcl); \
+	LEVEL=moonsnail_trg CORNER=typ OUT=$(CHECKS_CASES)/views_block_model THREADS=$(CHECKS_THREADS) \
+	  VIEW_DB=$(call checks_top,$(CHECKS_DB)) VIEW_SPEF=$(call checks_top,$(CHECKS_SPEF),typ) VIEW_DIR=$(CHECKS_CASES)/views_block_model \
+	  openroad -exit -no_init flow/abstract.tcl > $(CHECKS_CASES)/views_block_model_edit.log 2>&1 || true; \
+	$(call checks_expect_fail,views_block_model, \
+	  $(call check_views_top,$(CHECKS_CASES)/views_block_model/moonsnail_trg_typ.lib,typ)); \
 	$(call checks_expect_fail,supply_sources_moved_point, \
 	  scripts/check_supply_sources.sh $(call checks_top,$(CHECKS_DB)) signoff/track_partition.sources.toml \
 	    tests/cases/checks_supply_sources_moved_point.toml $(CHECKS_CASES)/supply_sources); \
