@@ -35,9 +35,6 @@ set repair_displacement {}
 # a slew bound of the flow's own for electrical repair, in ns, below the
 # kit's; empty for none
 set repair_max_slew {}
-# hold uncertainty at the SRAMs' clock pins in the stages that repair hold,
-# in place of the SDC's; empty to keep the SDC's
-set sram_hold_uncertainty {}
 # chains of rebuffer cells are taken out after the setup repair at global
 # route, unless a level turns it off
 set grt_remove_chains 1
@@ -116,14 +113,6 @@ proc release_ports {} {
     set port [get_ports $name]
     unset_case_analysis $port
     set_false_path -setup -from $port
-  }
-}
-
-proc margin_sram_hold {} {
-  global sram_hold_uncertainty
-  if {$sram_hold_uncertainty ne ""} {
-    set_clock_uncertainty -hold $sram_hold_uncertainty \
-      [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*" *] -filter "is_clock"]
   }
 }
 

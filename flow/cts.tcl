@@ -2,7 +2,6 @@ source flow/common.tcl
 read_db $out/4_place.odb
 read_constraints
 release_ports
-margin_sram_hold
 bound_slew
 hook cts pre
 set_dont_use $dont_use_cells
@@ -71,7 +70,6 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 release_ports
-margin_sram_hold
 bound_slew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

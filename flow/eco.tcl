@@ -12,7 +12,6 @@ foreach scene $corners {
 set ::clock_tree_built 1
 read_constraints
 release_ports
-margin_sram_hold
 bound_slew
 set_propagated_clock [all_clocks]
 hook eco pre

@@ -3,7 +3,6 @@ read_db $out/5_cts.odb
 set ::clock_tree_built 1
 read_constraints
 release_ports
-margin_sram_hold
 bound_slew
 set_propagated_clock [all_clocks]
 hook grt pre

@@ -40,11 +40,6 @@ set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 set sram_strap_offset 5.0
 
-# hold repair into the SRAMs with 0.05 ns more than the SDC's uncertainty,
-# since timed flat through the top a bank's write data reached A_DIN with
-# 0.047 ns less hold than in the partition alone (make-clean-4, 0.020 ns)
-set sram_hold_uncertainty 0.10
-
 # scan, with the enable released for hold repair
 set released_ports {scan_en}
 set scan_domains {clk_trg {0 1 2 3}}
