@@ -89,13 +89,14 @@ set partitions [get_cells u_part*]
 item [expr {[llength $partitions] == 4}] partitions "[llength $partitions] instances of track_partition linked from its netlist"
 
 # The SPEF is read again after the SDC, because set_load in the SDC leaves
-# the nets timed without it until then.
+# the nets timed without it until then. The top's SPEF is joined to the
+# partition's side of each net that crosses a partition pin, since read on
+# its own it replaced that side and dropped, among others, the partition's
+# clock port net.
+source flow/flat_design.tcl
 proc read_parasitics {} {
   global top_spef partition_spef
-  foreach index {0 1 2 3} {
-    read_spef -path u_part$index $partition_spef
-  }
-  read_spef $top_spef
+  read_flat_parasitics $top_spef $partition_spef
 }
 if {$extracted} {
   if {[catch read_parasitics message]} {
