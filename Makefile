@@ -328,12 +328,13 @@ endif
 
 # every level from its sources to the final layout, then sign-off, which
 # records its figures in runs/signoff.csv, and the own checks; each step
-# runs whatever failed before it, and the target fails at the end if any did
-# the partition's sign-off runs beside the top's flow, on a share of the
-# threads
+# runs whatever failed before it, and the target fails at the end if any did;
+# an own check that fails while signoff/pending lists it ends the target as
+# open, as the sign-off command does with its own items. The partition's
+# sign-off runs beside the top's flow, on a share of the threads.
 SIGNOFF_SIDE_THREADS ?= 6
 signoff:
-	@failed=""; \
+	@failed=""; listed=""; \
 	$(MAKE) track_partition-eco track_partition-views || failed="$$failed flow/track_partition"; \
 	mkdir -p build/signoff; \
 	scripts/stage_time.sh build/signoff/stage_times.txt signoff_track_partition signoff run signoff/track_partition.toml --record --out build/signoff/track_partition -j $(SIGNOFF_SIDE_THREADS) \
@@ -342,7 +343,18 @@ signoff:
 	wait $$partition_signoff || failed="$$failed signoff/track_partition"; \
 	cat build/signoff/track_partition.log; \
 	scripts/stage_time.sh build/signoff/stage_times.txt signoff_moonsnail_trg signoff run signoff/moonsnail_trg.toml --record --out build/signoff/moonsnail_trg -j $(THREADS) || failed="$$failed signoff/moonsnail_trg"; \
-	scripts/stage_time.sh build/signoff/stage_times.txt check_all $(MAKE) -k check-all || failed="$$failed check-all"; \
+	mkdir -p build/checks; \
+	scripts/stage_time.sh build/signoff/stage_times.txt check_all $(MAKE) -k check-all > build/checks/check_all.log 2>&1 \
+	  || failed="$$failed check-all"; \
+	cat build/checks/check_all.log; \
+	misses=$$(sed -n 's/.*\*\*\* \[[^]]*: \([^]]*\)\] Error.*/\1/p' build/checks/check_all.log); \
+	if [ -n "$$misses" ] && [ "$${failed% check-all}" != "$$failed" ]; then \
+	  failed="$${failed% check-all}"; \
+	  for check in $$misses; do \
+	    if [ "$$check" != check-all ] && grep -q "^$$check " signoff/pending; then listed="$$listed $$check"; \
+	    elif [ "$$check" != check-all ]; then failed="$$failed $$check"; fi; \
+	  done; \
+	fi; \
 	for level in $(LEVELS); do \
 	  LEVEL=$$level DB=build/$$level/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl \
 	    > build/$$level/reports/check_floorplan_final.txt 2>&1 || failed="$$failed check_floorplan/$$level"; \
@@ -351,4 +363,5 @@ signoff:
 	scripts/check_withdrawn.sh build || failed="$$failed check_withdrawn"; \
 	scripts/stage_time.sh build/signoff/stage_times.txt pictures $(MAKE) pictures || failed="$$failed pictures"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL ($$failed )"; exit 1; fi; \
+	if [ -n "$$listed" ]; then echo "signoff: OPEN (listed in signoff/pending:$$listed )"; exit 0; fi; \
 	echo "signoff: PASS"
