@@ -30,7 +30,7 @@ channels                   80 um between the partitions, carrying only the pass-
 
 The partition came out 73 um wider and 58 um taller than the plan's estimate, and global routing needed a west band of 1,000 um and a north margin of 200 um (run record "Top floorplan for global routing, and the first routed top"), so the top is 4.56 x 2.38 mm against the plan's 4.33 x 2.21 mm, still within the 1.8 to 2.2 aspect.
 
-Some registers are placed by the floorplan script and held through global placement: both pass-through stages on the line of the horizontal channel, beside each pair of partitions the registers that take its results and those of the pipe that feeds it, the broadcast sources halfway up the west band, and the threshold unit's product registers about 50 um over the east end of the upper background memory. The product logic takes its operands from the read registers of both memories, and the lower memory's reach it only round that end, because the memories block Metal1 to Metal4.
+Some registers are placed by the floorplan script and held through global placement: both pass-through stages on the line of the horizontal channel, beside each pair of partitions the registers that take its results and those of the pipe that feeds it, the broadcast sources halfway up the west band, and the threshold unit's product registers in the middle of the channel between the background memories, at its east end. The memories face each other across that channel, so the read registers of both, the threshold select and the product logic all lie in it, and only the 13-bit threshold leaves it through the corridor east of the memories. The memories block Metal1 to Metal4, and with the upper memory's pins turned north the select and the selected pixel had to pass round its east end (run record "Threshold path, flat timing, views and hand-off constraints").
 
 Pins
 ----
@@ -144,7 +144,7 @@ File                                           Mode        Used for
 
 The functional mode holds ``test_mode`` at 0, and the scan shift mode holds ``test_mode`` at 1 with every clock at 40 ns (25 MHz). In the shift mode ``scan_en`` is not held, so it is timed to every scan enable pin, and the capture paths are timed at the shift rate. Both modes take 5% on-chip variation on cell and net delays and a hold uncertainty of 50 ps. The setup uncertainty is 3% of the period in the functional mode (0.215 ns on ``clk_trg``, 0.30 ns on ``clk_ro``, 1.5 ns on ``clk_ring``) and 1.2 ns in the shift mode. Every input is driven by ``sg13g2_buf_4`` and every output is loaded with 15 fF.
 
-Port budgets count from the mean arrival of the port's clock at the level's own registers once the clock tree is built, and from the ideal clock before. The SDCs take that reference from ``at_mean_arrival``, which the installed sign-off command provides in ``/opt/signoff/sdc.tcl``, so a timing run outside this project needs that file or an equal reference. The partition's SDCs leave out the driving cells when ``timing_view`` is set, because the view writer would fold the clock driver into every arc.
+Port budgets count from the mean arrival of the port's clock at the level's own registers once the clock tree is built, and from the ideal clock before. The source SDCs take that reference from ``at_mean_arrival``, which the installed sign-off command provides in ``/opt/signoff/sdc.tcl``. The hand-off SDCs have it resolved into a plain ``-clock`` and ``-reference_pin`` on the routed level, one file for each mode and corner, because the register nearest the mean arrival differs between corners. Each holds only with that corner's Liberty and SPEF of the same layout. The partition's SDCs leave out the driving cells when ``timing_view`` is set, because the view writer would fold the clock driver into every arc.
 
 The top's timing exceptions are 7.0 ns bounds with the hold check removed, each with its reason in the SDC. They apply from the three reset pins, from ``scan_en`` in the functional mode, and on the request, acknowledge and holding registers of the two clock-crossing handshakes in both modes.
 
@@ -202,17 +202,17 @@ The chains are shifted with ``scan_en`` and ``test_mode`` at 1 and every clock a
 Hand-off
 --------
 
-``make views`` writes each level's hand-off into ``build/<level>/handoff/``: the routed database, DEF, GDS and netlist, the LEF, the Liberty views and SPEF files at the slow, typical and fast corners, and the SDC of the functional and shift modes. The file ``manifest.txt`` gives each file's SHA-256 checksum, size and source, and the commit and build that made it. ``make signoff`` builds the views too.
+``make views`` writes each level's hand-off into ``build/<level>/handoff/``: the routed database, DEF, GDS and netlist, the LEF, the Liberty views and SPEF files at the slow, typical and fast corners, and the SDC of the functional and shift modes at each corner (``<level>_<mode>_<corner>.sdc``), written by ``scripts/handoff_sdc.tcl``. The file ``manifest.txt`` gives each file's SHA-256 checksum, size and source, and the commit and build that made it. ``make signoff`` builds the views too.
 
-Each Liberty view is written in a session with its own corner alone, since with several corners loaded the fast view took the slow corner's clock-to-output. The views model the functional mode, without on-chip variation or clock uncertainty, which the integrator applies. The top's view is written with the partitions' views loaded. ``make check-views`` reads every view back against its routed layout at the same corner (setup and hold per input, clock-to-output, clock insertion and every port capacitance) and fails past 5 ps or 2% of a capacitance. A fast view written with the slow corner also loaded, and a typical view given as the fast one, both fail it (``make check-bad``).
+Each Liberty view is written in a session with its own corner alone, since with several corners loaded the fast view took the slow corner's clock-to-output. The views model the functional mode, without on-chip variation or clock uncertainty, which the integrator applies. The top's view is written in OpenSTA from the flat design, both levels' routed netlists with the top's SPEF joined to the partition's side of every net that crosses a partition pin, so that its clock insertion includes the partitions' own trees. ``make check-views`` reads every view back against its routed layout at the same corner (setup and hold per input, clock-to-output, clock insertion and every port capacitance), the top's flat, and fails past 5 ps or 2% of a capacitance. ``make check-handoff-sdc`` reads each hand-off SDC in a fresh OpenSTA session with only the hand-off netlist, Liberty and SPEF and compares its worst setup and hold with sign-off's to 1 ps. A fast view written with the slow corner also loaded, a typical view given as the fast one, and a top view written without the partitions' trees all fail it, and a hand-off SDC with another reference register fails its check (``make check-bad``).
 
 The register map is in Moonsnail-TRG interface, section Register map.
 
 Known weaknesses
 ----------------
 
-* The SDCs need the sign-off command's helper file for their port budgets (section Timing constraints).
-* The top's flow reads placement parasitics that miss the detours round the background SRAMs and read the long clock runs on the upper layers as slower than they are. The threshold unit's product registers are therefore placed by the floorplan over the upper SRAM's east end, and the top's clock tree is balanced again by the ECO on the extracted layout.
+* The source SDCs need the sign-off command's helper file for their port budgets. The hand-off SDCs do not (section Timing constraints).
+* The top's flow reads placement parasitics that miss the detours round the background SRAMs and read the long clock runs on the upper layers as slower than they are. The top's clock tree is therefore balanced again by the ECO on the extracted layout, whose delay cells land where the legalizer finds room.
 * Two control mutants survive in the top's sample and were argued, not proved, to change no output of the top (run record "Mutant survivors"). The partition's survivors are caught by the partition's own port bench, which counts for coverage and mutants but not at a release.
 * OpenSTA counts antenna diodes as loads, so the flow's own reports show fanout misses in the partition that sign-off does not count.
 * Two nets of the top reach an antenna ratio of 200.8 and 200.1 in the kit's deck in its stricter form (limit 200, 220 allowed to stand); sign-off's antenna check does not see nets across a hardened block's edge (run record "Antennas at the partition edge").
