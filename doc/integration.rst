@@ -17,7 +17,7 @@ The three lanes fill the 720 um east of the memories. All partition pins are on 
 Top floorplan
 -------------
 
-The top is built around the four partitions in a 2 x 2 block. ``u_part0`` (north-west) is mirrored about the y axis (MY) and ``u_part2`` (south-west) rotated by 180 degrees (R180), so both have their pins on the west side, facing the west band. ``u_part1`` (north-east, R0) and ``u_part3`` (south-east, MX) have their pins on the east side, facing the east band. The west band is 900 um wide and holds the top logic, the two 64x64 background memories (at its south end, pins facing each other) and the first pass-through stage. A 150 um margin along the north edge carries the frame, read-start, threshold, rate and result buses to the east band, 400 um wide, which feeds ``u_part1`` and ``u_part3`` and holds the second pass-through stage.
+The top is built around the four partitions in a 2 x 2 block. ``u_part0`` (north-west) is mirrored about the y axis (MY) and ``u_part2`` (south-west) rotated by 180 degrees (R180), so both have their pins on the west side, facing the west band. ``u_part1`` (north-east, R0) and ``u_part3`` (south-east, MX) have their pins on the east side, facing the east band. The west band is 1,000 um wide and holds the top logic, the two 64x64 background memories (at its south end, the lower one at MX and the upper one at R0, pins facing each other across a 250 um channel) and the first pass-through stage. A 200 um margin along the north edge carries the frame, read-start, threshold, rate and result buses to the east band, 400 um wide, which feeds ``u_part1`` and ``u_part3`` and holds the second pass-through stage.
 
 =========================  =======================================================
 Dimension                  Derivation
