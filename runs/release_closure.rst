@@ -60,16 +60,16 @@ The old measurement, the top's database with the partitions' views and their lat
 Hand-off constraints
 --------------------
 
-The source SDCs call ``at_mean_arrival`` from the sign-off command's ``/opt/signoff/sdc.tcl``. ``make views`` now writes each mode's SDC with the reference resolved into ``-clock`` and ``-reference_pin`` on the routed level (``scripts/handoff_sdc.tcl``). The register nearest the mean arrival differs between corners at both levels, so there is one hand-off SDC for each mode and corner:
+The source SDCs call ``at_mean_arrival`` from the sign-off command's ``/opt/signoff/sdc.tcl``. ``make views`` now writes each mode's SDC with the reference resolved into ``-clock`` and ``-reference_pin`` on the routed level (``scripts/handoff_sdc.tcl``). The register nearest the mean arrival differs between corners at both levels, so there is one hand-off SDC for each mode and corner. The registers chosen on make-clean-4's layouts:
 
-==========================  ============================================  ================================  =======================================
-Level and clock             slow                                          typical                           fast
-==========================  ============================================  ================================  =======================================
-partition ``clk_trg``       ``g_lane[0].u_lane.row[96]_reg``              ``...group_threshold[2]_reg``     ``...group_threshold[39]_reg``
-top ``clk_trg``             ``u_pipe_west.thr_data[157]_reg``             ``u_record.frame_excess[12]_reg`` ``source_fw_addr[9]_reg``
-top ``clk_ro``              ``pt_out_data[56]_reg``                       ``pt_out_data[56]_reg``           ``u_ro_reset.stage2_reg``
-top ``clk_ring``            ``...g_vx[7].rate[1]_reg``                    ``...g_vx[3].rate[3]_reg``        ``...g_vx[3].rate[5]_reg``
-==========================  ============================================  ================================  =======================================
+=====================  =================================  =================================  ==============================
+Level and clock        slow                               typical                            fast
+=====================  =================================  =================================  ==============================
+partition ``clk_trg``  ``g_lane[0].u_lane.row[96]_reg``   ``...group_threshold[2]_reg``      ``...group_threshold[39]_reg``
+top ``clk_trg``        ``u_pipe_west.thr_data[157]_reg``  ``u_record.frame_excess[12]_reg``  ``source_fw_addr[9]_reg``
+top ``clk_ro``         ``pt_out_data[56]_reg``            ``pt_out_data[56]_reg``            ``u_ro_reset.stage2_reg``
+top ``clk_ring``       ``...g_vx[7].rate[1]_reg``         ``...g_vx[3].rate[3]_reg``         ``...g_vx[3].rate[5]_reg``
+=====================  =================================  =================================  ==============================
 
 ``check-handoff-sdc`` reads each hand-off SDC in a fresh OpenSTA session with only the hand-off netlist, Liberty and SPEF and compares the worst setup and hold, and the worst into the output ports, with sign-off's figures. On make-clean-4 all 12 runs agreed within 0.017 ps on setup and hold and 0.377 ps on the outputs. A reference pin swapped for the register that the clock reaches last fails it (hold 35.7 ps off). Sign-off reports no worst slack of the input paths alone, so a wrong input budget shows only where an input path is the worst of its mode and corner.
 
