@@ -1,7 +1,7 @@
 Clean builds of the closure
 ===========================
 
-Each run below is ``make signoff`` on a fresh clone of the named commit, with an empty build folder, 14 threads for the flow and the top's sign-off, and 6 for the partition's sign-off beside the top's flow.
+Each run below is ``make signoff`` on a fresh clone of the named commit, with an empty build folder, 14 threads for the flow and the top's sign-off (12 in make-clean-5), and 6 for the partition's sign-off beside the top's flow.
 
 make-clean-2
 ------------
@@ -64,7 +64,56 @@ setup WNS, slow corner (sign-off)       -0.046 ns         +0.045 ns
 hold WNS, fast corner (sign-off)        +0.011 ns         +0.069 ns
 ``clk_trg`` registers, mean (slow)      5.35 ns           5.00 ns
 ``clk_trg`` registers, spread (slow)    0.795 ns          0.308 ns
-farthest port register from the mean   -0.444 ns         -0.109 ns
+farthest port register from the mean    -0.444 ns         -0.109 ns
 ======================================  ================  ================
 
 The register figures come from ``check-clock-spread`` on each run's final layout. In make-clean-4 sign-off also read 0.29 ns of clock skew, 0.16 ns of port skew, 83 ps of clock-pin slew at the typical corner, 0.80% of static IR drop on the strap-end feed and 177 mW.
+
+make-clean-5
+------------
+
+Release 1.0 is commit 857ec9b. It carries the floorplan with the background SRAMs facing one channel, ``scan_en`` timed in the shift mode, the top's views from the flat design, the hand-off SDCs for each mode and corner and the flat check with joined parasitics (run record "Threshold path, flat timing, views and hand-off constraints"). ``make signoff`` ran on a fresh clone of it with an empty build folder from 13:40 to 16:01 UTC without a stop (8,417 s). The partition's layout equals make-clean-4's at every ECO round, since none of its inputs changed, and the top's equals the test build top-channel-1 at 6 threads:
+
+::
+
+    round 5 slow  setup wns   0.112 tns     0.000  hold wns   0.254 tns     0.000  slew 0 cap 0 fanout 13  extracted, 0 misses
+    round 5 fast  setup wns   2.346 tns     0.000  hold wns   0.060 tns     0.000  slew 0 cap 0 fanout 13  extracted, 0 misses
+    SIGNOFF PASS track_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS moonsnail_trg: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every own check passed except ``check-clock-spread``, which is listed in signoff/pending, so the target ended open. ``signoff run --release`` then passed on the partition (30 checks) and on the top (31 checks), with the figures that the run recorded judged against runs/signoff.csv.
+
+Wall-clock time of each stage, from the stage logs that the Makefile writes (``build/<level>/logs/stage_times.txt``, ``build/signoff/stage_times.txt``); the partition's sign-off ran beside the top's flow:
+
+===============================  ====================  ==================
+Stage                            ``track_partition``   ``moonsnail_trg``
+===============================  ====================  ==================
+synthesis                        12 s                  4 s
+floorplan and grid               4 s                   5 s
+global placement                 118 s                 366 s
+detailed placement and repair    33 s                  18 s
+clock tree and repair            39 s                  100 s
+global route and repair          84 s                  956 s
+detailed route                   1,051 s               889 s
+finish (fill, extraction, GDS)   18 s                  26 s
+ECO, five rounds                 615 s                 878 s
+ECO timing reports, six          59 s                  54 s
+views and hand-off               37 s                  215 s
+sign-off                         1,142 s               1,647 s
+own checks (both levels)         --                    1,153 s
+pictures                         --                    7 s
+===============================  ====================  ==================
+
+The views and hand-off times are the gaps between the last ECO report and the next timed step.
+
+======================================  ================  ================  ================
+Top                                     make-clean-1      make-clean-4      make-clean-5
+======================================  ================  ================  ================
+setup WNS, slow corner (sign-off)       -0.046 ns         +0.045 ns         +0.112 ns
+hold WNS, fast corner (sign-off)        +0.011 ns         +0.069 ns         +0.060 ns
+``clk_trg`` registers, mean (slow)      5.35 ns           5.00 ns           4.78 ns
+``clk_trg`` registers, spread (slow)    0.795 ns          0.308 ns          0.206 ns
+farthest port register from the mean    -0.444 ns         -0.109 ns         -0.070 ns
+======================================  ================  ================  ================
+
+In make-clean-5 sign-off read 0.20 ns of clock skew, 0.15 ns of port skew, 106 ps of clock-pin slew at the typical corner, 0.79% of static IR drop on the strap-end feed and 176 mW at the top.

@@ -346,6 +346,26 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
      - 0
      - 0
      - 519,187 (partition), 406,168 (top)
+   * - top-channel-1
+     - moonsnail_trg
+     - f4d2674 on make-clean-4's partition, floorplan to the last ECO round
+     - ECO, extracted
+     - +0.112
+     - 0.00
+     - +0.060 (fast)
+     - 0
+     - --
+     - 400,632
+   * - make-clean-5
+     - both
+     - fresh clone of 857ec9b, ``make signoff`` without a stop (release 1.0)
+     - sign-off and release bars of both levels passed; own check of the top's clock spread listed in pending
+     - +0.386 (partition), +0.112 (top)
+     - 0.00, 0.00
+     - +0.064, +0.060 (fast)
+     - 0
+     - 0
+     - 519,187 (partition), 400,632 (top)
 
 Records:
 
@@ -363,3 +383,4 @@ Records:
 * Flow timing against sign-off
 * Top clock balance and partition latency
 * Clean builds of the closure
+* Threshold path, flat timing, views and hand-off constraints

@@ -4,42 +4,42 @@ Moonsnail-TRG is the shift-and-add track trigger of a UV telescope's focal-surfa
 
 ![Top floorplan](doc/images/moonsnail_trg.png)
 
-The top of run make-clean-4: the four partitions in 2 x 2 with their history SRAMs, the west band with the two background SRAMs, the north margin and the east band, with standard cells shaded by unit. The partition alone is in doc/images/track_partition.png. Both pictures are drawn by `make pictures` from the run's final databases.
+The top of run make-clean-5: the four partitions in 2 x 2 with their history SRAMs, the west band with the two background SRAMs facing each other across their channel, the north margin and the east band, with standard cells shaded by unit. The partition alone is in doc/images/track_partition.png. Both pictures are drawn by `make pictures` from the run's final databases.
 
-**Status: both levels pass sign-off from one `make signoff` of commit 02c8eb5 (run make-clean-4), and `signoff run --release` passes on both; two of the project's own checks stand open in signoff/pending, so release 1.0 is not made.** The command gave SIGNOFF PASS on `track_partition` (29 checks) and on `moonsnail_trg` (30 checks, DRC and LVS clean at both levels), and with `--release` and the record judged, 30 and 31 checks. The own checks that miss are the top's clock arrival spread and the top's Liberty views at the typical and fast corners (below). The run began on a fresh clone of commit 21950d4 with an empty build folder; its top was stopped at global placement and the clone moved to 02c8eb5, which changes only the top's ECO settings, so every partition stage was found up to date by its input hashes (run record "Clean builds of the closure"). Figures below come from make-clean-4 unless a row names another run.
+**Status: Release 1.0 is commit 857ec9b, built and signed off by run make-clean-5, one uninterrupted `make signoff` on a fresh clone of that commit with an empty build folder.** The sign-off command gave SIGNOFF PASS on `track_partition` (29 checks) and on `moonsnail_trg` (30 checks, DRC and LVS clean at both levels), and `signoff run --release` passed on both (30 and 31 checks, with the run's recorded figures judged). One own check stays open as a listed miss in signoff/pending: the spread of the top's clock arrivals (below). The release note (doc/release.rst) lists the hand-off, the figures and the misses. Figures below come from make-clean-5 unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Trigger clock | 140 MHz (7.142 ns) at 1.08 V, 125 C, 5% OCV, hold also at 1.32 V, -40 C | partition setup +0.386 ns, hold +0.064 ns; top setup +0.045 ns, hold +0.069 ns (worst of both modes and three corners) | make-clean-4 |
+| Trigger clock | 140 MHz (7.142 ns) at 1.08 V, 125 C, 5% OCV, hold also at 1.32 V, -40 C | partition setup +0.386 ns, hold +0.064 ns; top setup +0.112 ns, hold +0.060 ns (worst of both modes and three corners); flat across the hierarchy setup +0.112 ns, hold +0.060 ns | make-clean-5 |
 | Frame interval | at most 350 cycles | 320 cycles | bench `workload` |
 | Record latency | within 350 cycles of word 0 | 337 cycles | bench `workload` |
-| Cells | about 74,000 placed cells | 98,865 cells over all levels (sign-off's count); placed: 33,498 per partition and 19,274 in the top | make-clean-4 |
-| Partition outline | rectangle up to 1.5:1 at 52% | core 1,508.2 x 1,005.5 um (1.50:1), die 1,528.3 x 1,028.2 um (within its 1,572,000 um2 goal), 52.10% at the floorplan | make-clean-4 |
-| Top outline | about 2:1, channels at most 80 um | die 4,557.1 x 2,381.4 um (within its 10,860,000 um2 goal), core 1.92:1, channels 79.7 and 79.8 um | make-clean-4 |
-| Memory change | no 512x64 macro anywhere | `check_withdrawn` passes on every netlist and database | make-clean-4 |
-| Records vs reference model | cycle-identical | all bench runs pass on the RTL and on both levels' synthesized and routed netlists from random and all-ones starts | make-clean-4 sign-off |
-| Routing | signals on Metal1 to Metal5, no DRC | 0 router violations, DRC and LVS clean at both levels | make-clean-4 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top), on the real feed | partition 0.14%, top 0.80% (9.6 mV) | make-clean-4 |
-| clk_ro insertion | at most 2.7 ns, both stages balanced | 2.460 ns worst at the slow corner, stages 0.030 ns apart (`check-clk-ro`) | make-clean-4 |
-| Top clk_trg balance | registers within about 0.2 ns at the slow corner | 0.308 ns (0.795 ns in make-clean-1), port registers within 0.109 ns of the mean; open | make-clean-4 |
-| Power | -- | partition 36.7 mW, top 177 mW with four partitions (workload activity) | make-clean-4 |
+| Cells | about 74,000 placed cells | 98,865 cells over all levels (sign-off's count); placed: 33,498 per partition and 18,785 in the top | make-clean-5 |
+| Partition outline | rectangle up to 1.5:1 at 52% | core 1,508.2 x 1,005.5 um (1.50:1), die 1,528.3 x 1,028.2 um (within its 1,572,000 um2 goal), 52.10% at the floorplan | make-clean-5 |
+| Top outline | about 2:1, channels at most 80 um | die 4,557.1 x 2,381.4 um (within its 10,860,000 um2 goal), core 1.92:1, channels 79.7 and 79.8 um | make-clean-5 |
+| Memory change | no 512x64 macro anywhere | `check_withdrawn` passes on every netlist and database | make-clean-5 |
+| Records vs reference model | cycle-identical | all bench runs pass on the RTL and on both levels' synthesized and routed netlists from random and all-ones starts | make-clean-5 sign-off |
+| Routing | signals on Metal1 to Metal5, no DRC | 0 router violations, DRC and LVS clean at both levels | make-clean-5 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top), on the real feed | partition 0.14%, top 0.79% (9.4 mV) | make-clean-5 |
+| clk_ro insertion | at most 2.7 ns, both stages balanced | 2.516 ns worst at the slow corner, stages 0.060 ns apart (`check-clk-ro`) | make-clean-5 |
+| Top clk_trg balance | registers within about 0.2 ns at the slow corner | `clk_trg` 0.206 ns (0.308 ns in make-clean-4), port registers within 0.070 ns of the mean; the farthest `clk_ring` port register 0.125 ns from its mean; listed miss | make-clean-5 |
+| Power | -- | partition 36.7 mW, top 176 mW with four partitions (workload activity) | make-clean-5 |
 
 ## What is closed and what is open
 
-Closed: specification, interface and register map (doc/, the register table checked against the RTL by `scripts/check_register_map.py`), design review table with the review of the rebuilt top clock tree, reference model, RTL of both levels (frozen, below), self-checking testbench and the partition's port bench, constraints of the func and shift modes at both levels, the flow from synthesis to GDS with a five-round ECO, the hand-off views of both levels (`make views`, read back by `make check-views`), sign-off of both levels from one clean build, and the project's own checks on the final layouts that pass (flat timing in both modes at both corners, clk_ro insertion and balance, TopMetal2 spacing, IR shares, feed points, scan shift through all 20 chains, four-state reset, the partition's Liberty views and the top's slow one, floorplan targets and the withdrawn macro), each with a failing case in `make check-bad`. The flow's timing equals sign-off's to the picosecond at every corner and mode of both levels (run record "Flow timing against sign-off").
+Closed: specification, interface and register map (doc/, the register table checked against the RTL by `scripts/check_register_map.py`), design review table, reference model, RTL of both levels (frozen, below), self-checking testbench and the partition's port bench, constraints of the func and shift modes at both levels with `scan_en` timed in the shift mode, the flow from synthesis to GDS with a five-round ECO, the hand-off of both levels (`make views`) with the top's Liberty views written from the flat design and an SDC for each mode and corner that loads without the sign-off command, sign-off of both levels and the release bars from one clean build, and the project's own checks on the final layouts that pass (flat timing in both modes at both corners with `scan_en` to every scan enable pin, the Liberty views of both levels at all three corners, the hand-off SDCs against sign-off, clk_ro insertion and balance, TopMetal2 spacing, IR shares, feed points, scan shift through all 20 chains, four-state reset, floorplan targets and the withdrawn macro), each with a failing case in `make check-bad`. The flow's timing equals sign-off's to the picosecond at every corner and mode of both levels (run record "Flow timing against sign-off").
 
-Open: the spread of the top's own clock arrivals (`check-clock-spread`): `clk_trg` registers arrive over 0.308 ns at the slow corner against the bound of 0.200 ns, the farthest port register 0.109 ns from the mean against 0.100 ns, and the tree builder's `clk_ring` over 0.240 ns. It was 0.795 ns in make-clean-1. Three attempts are recorded in the pending list and in run record "Top clock balance and partition latency": the tree balances on placement parasitics that misjudge long upper-layer runs and the detours round the background SRAMs by up to 0.5 ns, and the ECO's delay cells land where the legalizer finds room, so trims after the first round overshot. The top's setup margin is 0.045 ns at sign-off, 5 ps short of the 0.05 ns aimed at; the partition keeps 0.386 ns of setup and 0.064 ns of hold, and the top 0.069 ns of hold. The top's Liberty views at the typical and fast corners (`check-views`) give `clk_trg` a latest clock-tree path of 1.82 and 1.27 ns, where the layout reaches the partitions' latest registers at 3.17 and 2.19 ns: the view writer stops at the partitions' clock pins and leaves their own trees out. An integrator reading those two views must add the partition's latency from its own views (integration notes, section Clocks and resets).
+Open, as a listed miss: the spread of the top's own clock arrivals (`check-clock-spread`). `clk_trg` registers arrive over 0.206 ns at the slow corner against the project's bound of 0.200 ns, and the farthest `clk_ring` port register lies 0.125 ns before its clock's mean against 0.100 ns. The typical and fast corners pass. Three attempts at the tree and the ECO are recorded in the pending list and in run record "Top clock balance and partition latency" (0.231, 1.186 and 0.308 ns), and the floorplan of release 1.0 brought it to 0.206 ns. The tree balances on placement parasitics that misjudge long upper-layer runs by up to 0.5 ns, and the ECO's delay cells land where the legalizer finds room. `clk_ring` is built by the tree builder.
 
 Known weaknesses:
 
 * Two control mutants survive in the top's sample and were argued, not proved, to change no output of the top: `u_part0.u_sequencer.active` stuck at 1 in the logic of `read_valid` (read_sequencer.sv line 194) adds only valids with idle tags, and `u_part2.u_read_path.access_valid` stuck at 1 (read_path.sv line 35) shows only after a partition reset of one or two edges, which the top does not give within the trigger reset's minimum length. Sign-off's proof decided neither (run record "Mutant survivors"). The partition's three survivors (write-valid reset, accumulate load, bit 11 of a lane's group excess) are caught by the partition's own port bench, which counts for coverage and mutants but not at a release.
-* The partition's `scan_en` tree is timed in neither mode, and the top's 7.0 ns bound on `scan_en` ends at the partitions' pins (integration notes, section Partition boundary budgets).
-* The SDCs take their port-budget reference from the sign-off command's `/opt/signoff/sdc.tcl`.
-* The top's flow reads placement parasitics that miss the detours round the background SRAMs and read long clock runs on the upper layers as slower than they are, so the threshold unit's product registers are placed by the floorplan and the top's clock tree is balanced again by the ECO on the extracted layout, whose delay cells land where the legalizer finds room.
-* Scan capture is not simulated and no test pattern generation has been run; the scan shift script covers the chains.
-* One net of the top reaches an antenna ratio of 201.8 in the kit's deck in its stricter form on make-clean-4 (limit 200, up to 220 may stand, run record "Antennas at the partition edge"); sign-off does not see antennas across a hardened block's edge.
+* The source SDCs take their port-budget reference from the sign-off command's `/opt/signoff/sdc.tcl`. The hand-off SDCs have it resolved, one file for each mode and corner, and each holds only with that corner's Liberty and SPEF of the same layout.
+* The top's Liberty views and `check-views` load the flat design with the same script and the same joining of the two levels' SPEF, so an error in the joining would not show in the check.
+* Sign-off reports no worst slack of the input paths alone, so `check-handoff-sdc` catches a wrong input budget only where an input path is the worst of its mode and corner.
+* The top's flow reads placement parasitics that read long clock runs on the upper layers as slower than they are, so the top's clock tree is balanced again by the ECO on the extracted layout, whose delay cells land where the legalizer finds room.
+* Scan capture is not simulated and no test pattern generation has been run; the scan shift script covers the chains, and capture paths are timed at the shift rate.
+* Sign-off does not see antennas across a hardened block's edge. The kit's deck in its stricter form found one net at 201.8 in make-clean-4 (limit 200, up to 220 may stand, run record "Antennas at the partition edge"), and it was not run on make-clean-5.
 * The design's assertions are held off by the bench until its first reset, and the frame-number wrap is tested by a bench run of about 60 s outside the twelve sign-off runs.
-* Flat timing across the hierarchy reads +0.020 ns of hold at the fast corner into a partition SRAM's data pin (`u_part0/g_bank[0].u_bank.u_high/A_DIN[29]`), less than the partition's own +0.064 ns.
 * OpenSTA counts antenna diodes as loads, so the flow's own reports show fanout misses in the partition that sign-off does not count.
 
 ## RTL freeze
@@ -59,9 +59,9 @@ Tools needed: Yosys (with read_slang), OpenROAD and OpenSTA, Verilator, Icarus V
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition through global placement with the flow's own checks, and sign-off's early checks on both levels |
 | `make <level>-<stage>` | a level through a stage (`synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `drt`, `finish`, `eco`) |
-| `make views` | the hand-off of both levels in `build/<level>/handoff/`: database, DEF, GDS, netlist, LEF, Liberty and SPEF per corner, SDC per mode, with a checksum manifest |
-| `make signoff` | every level from a clean build to GDS with the ECO, the views, the sign-off command at both levels (recording its figures in runs/signoff.csv), the project's own checks and the layout pictures |
+| `make views` | the hand-off of both levels in `build/<level>/handoff/`: database, DEF, GDS, netlist, LEF, Liberty and SPEF per corner, SDC per mode and corner, with a checksum manifest |
+| `make signoff` | every level from a clean build to GDS with the ECO, the views, the sign-off command at both levels (recording its figures in runs/signoff.csv), the project's own checks and the layout pictures; it ends open when the only own checks that fail are listed in signoff/pending |
 | `make check-all`, `make check-bad` | the project's own checks on the final layouts, and each of them on its bad inputs from tests/cases |
 | `tb/run.sh all`, `tb/run.sh partition` | the twelve bench runs on the RTL, and the partition's own port bench |
 
-`build/` holds every result and is not committed. Documents: the specification (doc/plan.rst), the interface and register map (doc/interface.rst), the integration notes (doc/integration.rst), the design review (doc/design_review.rst), and the run records (runs/), with report excerpts in runs/excerpts/.
+`build/` holds every result and is not committed. Documents: the specification (doc/plan.rst), the interface and register map (doc/interface.rst), the integration notes (doc/integration.rst), the design review (doc/design_review.rst), the release note (doc/release.rst), and the run records (runs/), with report excerpts in runs/excerpts/.
