@@ -6,7 +6,7 @@ Moonsnail-TRG is the shift-and-add track trigger of a UV telescope's focal-surfa
 
 The top of run make-clean-5: the four partitions in 2 x 2 with their history SRAMs, the west band with the two background SRAMs facing each other across their channel, the north margin and the east band, with standard cells shaded by unit. The partition alone is in doc/images/track_partition.png. Both pictures are drawn by `make pictures` from the run's final databases.
 
-**Status: Release 1.0 is commit 857ec9b, built and signed off by run make-clean-5, one uninterrupted `make signoff` on a fresh clone of that commit with an empty build folder.** The sign-off command gave SIGNOFF PASS on `track_partition` (29 checks) and on `moonsnail_trg` (30 checks, DRC and LVS clean at both levels), and `signoff run --release` passed on both (30 and 31 checks, with the run's recorded figures judged). One own check stays open as a listed miss in signoff/pending: the spread of the top's clock arrivals (below). The release note (doc/release.rst) lists the hand-off, the figures and the misses. Figures below come from make-clean-5 unless a row names another run.
+**Release 1.0: commit 857ec9b, built and signed off by run make-clean-5, one uninterrupted `make signoff` on a fresh clone of that commit with an empty build folder.** The sign-off command gave SIGNOFF PASS on `track_partition` (29 checks) and on `moonsnail_trg` (30 checks, DRC and LVS clean at both levels), and `signoff run --release` passed on both (30 and 31 checks, with the run's recorded figures judged). One own check stays open as a listed miss in signoff/pending: the spread of the top's clock arrivals (below). The release note (doc/release.rst) lists the hand-off, the figures and the misses. Figures below come from make-clean-5 unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
