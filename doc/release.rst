@@ -27,7 +27,7 @@ line and branch coverage               100%, 100%                    100%, 99.5%
 DRC, LVS, router violations            clean, clean, 0               clean, clean, 0
 =====================================  ============================  ============================
 
-The frame interval is 320 cycles and the record latency 337 cycles in the bench's workload, against the specification's 350. ``check-views`` passes at the slow, typical and fast corners of both levels, and ``check-handoff-sdc`` reads sign-off's setup and hold from every hand-off SDC at every corner of both modes and levels.
+The frame interval is 320 cycles and the record latency 337 cycles in the bench's workload, against the specification's 350. ``check-views`` passes at the slow, typical and fast corners of both levels, and ``check-handoff-sdc`` reads sign-off's setup and hold from every hand-off SDC at every corner of both modes and levels. Each of the 15 bad cases of ``make check-bad`` fails its check on make-clean-5's layouts.
 
 Hand-off
 --------

@@ -81,7 +81,7 @@ Release 1.0 is commit 857ec9b. It carries the floorplan with the background SRAM
     SIGNOFF PASS track_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS moonsnail_trg: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Every own check passed except ``check-clock-spread``, which is listed in signoff/pending, so the target ended open. ``signoff run --release`` then passed on the partition (30 checks) and on the top (31 checks), with the figures that the run recorded judged against runs/signoff.csv.
+Every own check passed except ``check-clock-spread``, which is listed in signoff/pending, so the target ended open. ``signoff run --release`` then passed on the partition (30 checks) and on the top (31 checks), with the figures that the run recorded judged against runs/signoff.csv. ``make check-bad`` on the same build passed, with each of its 15 bad cases failing its check, and the whole sequence ended at 16:20 UTC.
 
 Wall-clock time of each stage, from the stage logs that the Makefile writes (``build/<level>/logs/stage_times.txt``, ``build/signoff/stage_times.txt``); the partition's sign-off ran beside the top's flow:
 
