@@ -88,10 +88,10 @@ build/%/.stamp/drt.hash: FORCE
 	@$(call refresh,flow/route_detail.tcl $(call hooks,$*,drt) $(COMMON))
 
 build/%/.stamp/finish.hash: FORCE
-	@$(call refresh,flow/finish.tcl flow/gds.py $(call hooks,$*,finish) $(COMMON))
+	@$(call refresh,flow/finish.tcl flow/gds.py $(call hooks,$*,finish) $(finish_inputs_$*) $(COMMON))
 
 build/%/.stamp/eco.hash: FORCE
-	@$(call refresh,flow/eco.tcl flow/eco_report.tcl flow/clock_fanout.tcl flow/macro_inputs.tcl flow/gds.py $(call hooks,$*,eco) $(COMMON))
+	@$(call refresh,flow/eco.tcl flow/eco_report.tcl flow/clock_fanout.tcl flow/macro_inputs.tcl flow/gds.py $(call hooks,$*,eco) $(eco_inputs_$*) $(COMMON))
 
 build/%/1_synth.v: build/%/.stamp/synth.hash $(KIT)
 	mkdir -p build/$*/logs
@@ -173,8 +173,8 @@ build/%/.stamp/abstract.hash: FORCE
 	@$(call refresh,flow/abstract.tcl flow/common.tcl flow/$*.tcl constraints/$*_func.sdc $(abstract_inputs_$*))
 
 # Each corner is written in a session of its own. A view replaces the old
-# one only when it differs, because the top's floorplan depends on the
-# partition's views by date, and a stamp stands for the step.
+# one only when it differs, so that its date tells when it last changed,
+# and a stamp stands for the step.
 replace_views = for name in $(call view_files,$(1)); do \
 	  cmp -s $(2).new/$$name $(2)/$$name || mv $(2).new/$$name $(2)/; \
 	done && \
@@ -277,11 +277,18 @@ build/%/handoff/manifest.txt: build/%/.stamp/handoff.hash
 PARTITION_VIEWS ?= views
 export BLOCK_VIEWS := $(PARTITION_VIEWS)
 floorplan_inputs_moonsnail_trg = $(addprefix build/track_partition/$(PARTITION_VIEWS)/,$(VIEW_FILES))
-build/moonsnail_trg/2_floorplan.odb: $(floorplan_inputs_moonsnail_trg)
 
 # the views are hashed with the top's floorplan inputs, so they are written first
 build/moonsnail_trg/.stamp/floorplan.hash: $(floorplan_inputs_moonsnail_trg)
-build/moonsnail_trg/6_final.odb: build/track_partition/.stamp/eco.done
+
+# The top's finish and ECO write the partition's GDS into the top's and
+# read its views, so both hash them. The hashes wait for the partition's
+# ECO, which keeps the order of a clean build, while a stamp or file that
+# is only touched redoes nothing at the top.
+finish_inputs_moonsnail_trg = $(floorplan_inputs_moonsnail_trg) build/track_partition/6_final.gds
+eco_inputs_moonsnail_trg = $(finish_inputs_moonsnail_trg)
+build/moonsnail_trg/.stamp/finish.hash build/moonsnail_trg/.stamp/eco.hash: build/track_partition/.stamp/eco.done \
+  $(floorplan_inputs_moonsnail_trg)
 
 # own checks of a placed database, constraints of both modes first
 check_db = for mode in func shift; do \
