@@ -384,3 +384,4 @@ Records:
 * Top clock balance and partition latency
 * Clean builds of the closure
 * Threshold path, flat timing, views and hand-off constraints
+* Power breakdown of release 1.0

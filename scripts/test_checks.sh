@@ -44,6 +44,8 @@ else
   failures=$((failures + 1))
 fi
 
+expect_failure power_breakdown_unknown_cell python3 scripts/power_breakdown.py tests/cases/power_breakdown_unknown_cell.tsv /dev/null
+
 if [ ! -f "$good_db" ]; then
   echo "test_checks: FAIL ($good_db is missing)"
   exit 1
