@@ -144,7 +144,7 @@ history write and read in one partition cycle     cannot occur, because the sche
 Partition ports
 ---------------
 
-``track_partition`` is one hardened block, instantiated as ``u_part0`` to ``u_part3``. Every port is registered at the partition boundary. All ports are on ``clk_trg``.
+``track_partition`` is one hardened block, instantiated as ``u_part0`` to ``u_part3``. Every port is registered at the partition boundary. All ports are on ``clk_trg``. The address and data bits of each input group (``fw_``, ``rd_``, ``thr_`` and ``cfg_``) are sampled only on an edge where the group's strobe is high, so they may change freely while it is low.
 
 ===========================  =====  ==========================================================
 Port                         Dir    Function

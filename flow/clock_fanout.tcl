@@ -64,6 +64,7 @@ foreach net [$block getNets] {
 # corner get the next size, since sign-off's limit at the typical corner
 # was missed by 5 ps on one leaf (run part-route-2)
 set clock_slew_bound 0.18
+set clock_next_size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set resized {}
 foreach pin [get_pins -hierarchical */CLK] {
   if {[get_property $pin slew_max] <= $clock_slew_bound} {
@@ -71,8 +72,9 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
   foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
     set cell [get_cells -of_objects $driver]
-    if {[get_property $cell ref_name] eq "sg13g2_buf_8" && [lsearch -exact $resized [get_name $cell]] < 0} {
-      replace_cell $cell sg13g2_buf_16
+    set master [get_property $cell ref_name]
+    if {[dict exists $clock_next_size $master] && [lsearch -exact $resized [get_name $cell]] < 0} {
+      replace_cell $cell [dict get $clock_next_size $master]
       lappend resized [get_name $cell]
     }
   }

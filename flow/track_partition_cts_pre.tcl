@@ -6,3 +6,11 @@
 # that the top waits for
 set cts_cluster_diameter 120
 set cts_level_args {-macro_clustering_max_diameter 200 -macro_clustering_size 4}
+
+# the tree drew over a quarter of the partition's power in release 1.0,
+# mostly in sg13g2_buf_8 cells that drive four to eight clock pins, so it is
+# built of smaller cells, with trunk buffers 150 um apart and without the
+# dummy loads that balanced its branches
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4}
+set cts_buffer_distance 150
+lappend cts_level_args -dont_use_dummy_load

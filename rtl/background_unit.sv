@@ -42,8 +42,7 @@ module background_unit
   logic                             row_settle;
   logic                             row_align;
   logic [SUM_BITS-1:0]              threshold;
-  logic [COLUMNS-1:0][SUM_BITS-1:0] chain;
-  logic                             chain_clk;
+  logic [3:0]                       product_index;
   logic                             fresh_clk;
   logic                             row_clk;
 
@@ -152,34 +151,39 @@ module background_unit
     .threshold  (threshold)
   );
 
-  // threshold source register, filled as a chain in pixel order
-  clock_gate u_chain_gate (
-    .clk       (clk),
-    .enable    (product_valid),
-    .scan_en   (scan_en),
-    .gated_clk (chain_clk)
-  );
-
-  always_ff @(posedge chain_clk) begin
-    chain <= {chain[COLUMNS-2:0], threshold};
-  end
-
-  // pixel j (left low, right low, left high, right high) ends at chain[15 - j]
+  // threshold source registers, one a pixel, each loaded once a row so that
+  // the long broadcast nets to both pipes change only once a row
   for (genvar j = 0; j < COLUMNS; j++) begin : g_column
     localparam int X = 8 * ((j >> 2) & 1) + 4 * (j >> 3) + (j & 3);
-    assign thr_data[SUM_BITS * X +: SUM_BITS] = chain[COLUMNS - 1 - j];
+    logic                column_clk;
+    logic [SUM_BITS-1:0] column_threshold;
+
+    clock_gate u_column_gate (
+      .clk       (clk),
+      .enable    (product_valid && product_index == 4'(j)),
+      .scan_en   (scan_en),
+      .gated_clk (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      column_threshold <= threshold;
+    end
+
+    assign thr_data[SUM_BITS * X +: SUM_BITS] = column_threshold;
   end
 
-  // the row strobe waits two edges after the last shift, to keep the broadcast on its schedule
+  // the row strobe waits two edges after the last load, to keep the broadcast on its schedule
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
+      product_index <= 4'd0;
       product_last <= 1'b0;
       row_settle <= 1'b0;
       row_align <= 1'b0;
       thr_valid <= 1'b0;
     end else begin
       product_valid <= threshold_run;
+      product_index <= threshold_index;
       product_last <= threshold_run && threshold_index == 4'(COLUMNS - 1);
       row_settle <= product_last;
       row_align <= row_settle;

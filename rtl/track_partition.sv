@@ -70,13 +70,56 @@ module track_partition
     end
   end
 
-  always_ff @(posedge clk_trg) begin
+  // each group loads only with its strobe, since nothing reads it otherwise
+  logic write_clk;
+  logic start_clk;
+  logic threshold_input_clk;
+  logic rate_clk;
+
+  clock_gate u_write_gate (
+    .clk       (clk_trg),
+    .enable    (fw_valid),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_address <= fw_addr;
     write_data <= fw_data;
+  end
+
+  clock_gate u_start_gate (
+    .clk       (clk_trg),
+    .enable    (rd_start),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
     start_slot <= rd_slot;
     start_depth <= rd_depth;
+  end
+
+  clock_gate u_threshold_input_gate (
+    .clk       (clk_trg),
+    .enable    (thr_valid),
+    .scan_en   (scan_en),
+    .gated_clk (threshold_input_clk)
+  );
+
+  always_ff @(posedge threshold_input_clk) begin
     threshold_row <= thr_row;
     threshold_data <= thr_data;
+  end
+
+  clock_gate u_rate_gate (
+    .clk       (clk_trg),
+    .enable    (cfg_valid),
+    .scan_en   (scan_en),
+    .gated_clk (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
     rate_register <= cfg_addr;
     rate_data <= cfg_data;
   end

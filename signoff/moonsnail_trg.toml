@@ -19,6 +19,11 @@ sdc = ["constraints/moonsnail_trg_func.sdc"]
 name = "shift"
 sdc = ["constraints/moonsnail_trg_shift.sdc"]
 
+# power of the top with its four partitions on the bench workload at the typical corner, 15% under release 1.0
+[[goal]]
+figure = "power_mw"
+max = 150.0
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 

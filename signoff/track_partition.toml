@@ -42,6 +42,11 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 15.0
 
+# power on the bench workload at the typical corner, 15% under release 1.0
+[[goal]]
+figure = "power_mw"
+max = 31.0
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
