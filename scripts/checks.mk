@@ -45,18 +45,21 @@ checks_netlists = true
 endif
 
 # Runs a check with its output in a log, shows its item and verdict lines
-# and counts a run without a PASS line as failed.
+# and counts a run without a PASS line as failed. A PASS line may end in a
+# note in parentheses.
 checks_run = status=0; runs=$$((runs + 1)); $(2) > $(1) 2>&1 || status=$$?; \
   grep -E '^(ok |FAIL|parasitics|.*: (PASS|FAIL)( .*)?$$)' $(1) || true; \
-  if [ $$status -ne 0 ] || ! tail -1 $(1) | grep -q ': PASS$$'; then failed=$$((failed + 1)); fi
+  if [ $$status -ne 0 ] || ! tail -1 $(1) | grep -qE ': PASS( \(.*\))?$$'; then failed=$$((failed + 1)); fi
 
 # The final line of an aggregate target.
 checks_verdict = if [ $$failed -ne 0 ]; then echo "$(1): FAIL ($$failed of $$runs runs)"; exit 1; fi; \
   echo "$(1): PASS ($$runs runs)"
 
-.PHONY: check-all check-flat-timing check-clk-ro check-clock-spread check-views check-handoff-sdc check-tm2 check-ir-shares check-fourstate check-scan-shift check-bad check-supply-sources
+.PHONY: check-all check-flat-timing check-clk-ro check-clock-spread check-views check-handoff-sdc check-tm2 check-ir-shares check-fourstate check-scan-shift check-bad check-supply-sources \
+  check-antenna-strict
 
-check-all: check-flat-timing check-clk-ro check-clock-spread check-views check-handoff-sdc check-tm2 check-ir-shares check-fourstate check-scan-shift check-supply-sources
+check-all: check-flat-timing check-clk-ro check-clock-spread check-views check-handoff-sdc check-tm2 check-ir-shares check-fourstate check-scan-shift check-supply-sources \
+  check-antenna-strict
 
 # flat timing of both levels, each mode and corner in a session of its own
 check-flat-timing:
@@ -162,6 +165,17 @@ check-tm2:
 	  $(PYTHON_EXE) scripts/check_tm2_spacing.py $(call checks_top,$(CHECKS_GDS)) --map $(PLATFORM)/sg13g2.map); \
 	$(call checks_verdict,check-tm2)
 
+# The kit's antenna deck in its stricter form, on the top's layout only.
+# The top holds each partition's layout cell for cell, with the wire and
+# gates of the top side joined at its pins as they are made, while the
+# partition's own GDS has its input nets cut at the edge.
+check-antenna-strict:
+	@mkdir -p $(CHECKS_OUT)
+	@failed=0; runs=0; \
+	$(call checks_run,$(CHECKS_OUT)/antenna_strict.log, THREADS=$(CHECKS_THREADS) \
+	  scripts/antenna_strict.sh $(call checks_top,$(CHECKS_GDS)) $(CHECKS_OUT)/antenna_strict moonsnail_trg); \
+	$(call checks_verdict,check-antenna-strict)
+
 # static IR drop of each level against its share
 check-ir-shares:
 	@mkdir -p $(CHECKS_OUT)
@@ -252,6 +266,8 @@ check-bad:
 	$(PYTHON_EXE) tests/cases/checks_tm2_close_straps.py $(PLATFORM)/sg13g2.map $(CHECKS_CASES)/tm2_close_straps.gds || true; \
 	$(call checks_expect_fail,tm2_close_straps, \
 	  $(PYTHON_EXE) scripts/check_tm2_spacing.py $(CHECKS_CASES)/tm2_close_straps.gds --map $(PLATFORM)/sg13g2.map); \
+	$(call checks_expect_fail,antenna_strict_over_allowance, \
+	  scripts/antenna_strict.sh --report tests/cases/checks_antenna_strict_over_allowance.lyrdb); \
 	for case in over missing; do \
 	  $(call checks_expect_fail,ir_shares_$$case, python3 scripts/check_ir_shares.py \
 	    tests/cases/checks_ir_shares_$$case/track_partition.json tests/cases/checks_ir_shares_$$case/moonsnail_trg.json); \
