@@ -76,3 +76,34 @@ Final layout
     antenna_strict: PASS (1 over 200, 1 of them up to 220)
 
 The net at (929.48, 1555.34) um lies in the west band. It was not traced to its name in the database, so whether it crosses a partition's edge is not known.
+
+Release layout
+--------------
+
+Run antenna-strict-2 was the first run of ``make check-antenna-strict``, on the top's GDS of run make-clean-5 (release 1.0, built from 857ec9b), with three threads. The check runs ``scripts/antenna_strict.sh`` on the top's GDS and is part of ``make check-all``, so the next ``make signoff`` runs it, as make-clean-5's did not. The partition's own GDS is not checked, since the top holds it cell for cell with the top's wire and gates joined at its pins, and a partition is only ever made inside the top. The deck took 12 minutes and peaked at 3.0 GB. It reported no gate at 200 or more:
+
+::
+
+    ok   deck on moonsnail_trg in 12 min
+    ok   0 nets reported, highest metal ratio 0.0
+    antenna_strict: PASS (0 over 200, 0 of them up to 220)
+    check-antenna-strict: PASS (1 runs)
+
+The deck reports nothing below its limit, so its copy was run once more by hand on the same GDS with the limit of the metal rule lowered to 150 (14 minutes). That run reported 308 nets from 150 to 200, 39 of them over 190. The highest lies inside ``track_partition`` and so stands in all four instances, and the highest in the top's own cell is 198.0. The first four, grouped by net as the script groups them:
+
+::
+
+    199.7  track_partition (883.93, 886.41) um  m1 0.5 m2 12.2 m3 107.6 m4 79.5
+    199.1  track_partition (911.40, 224.85) um  m1 1.0 m2 1.0 m3 67.5 m4 129.6
+    198.2  track_partition (1402.84, 198.45) um  m1 0.4 m2 74.0 m3 61.6 m4 62.1
+    198.0  moonsnail_trg (524.71, 417.75) um  m1 0.4 m2 0.4 m3 139.8 m4 57.4
+
+=============================  ===================  ===================
+Stricter deck on the top GDS   make-clean-4         make-clean-5
+=============================  ===================  ===================
+Nets at 200 or more            1                    0
+Highest ratio                  201.8                199.7
+Deck's time                    15 min, 2 threads    12 min, 3 threads
+=============================  ===================  ===================
+
+The nets near the limit were not traced to their names, so whether any of them crosses a partition's edge is not known. The cause found in make-clean-1, that the router repairs only what ``check_antennas`` counts over 200 and leaves out the Metal1 inside the cells, was not confirmed for these nets.

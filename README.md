@@ -26,7 +26,7 @@ The top of run make-clean-5: the four partitions in 2 x 2 with their history SRA
 
 ## What is closed and what is open
 
-Closed: specification, interface and register map (doc/, the register table checked against the RTL by `scripts/check_register_map.py`), design review table, reference model, RTL of both levels (frozen, below), self-checking testbench and the partition's port bench, constraints of the func and shift modes at both levels with `scan_en` timed in the shift mode, the flow from synthesis to GDS with a five-round ECO, the hand-off of both levels (`make views`) with the top's Liberty views written from the flat design and an SDC for each mode and corner that loads without the sign-off command, sign-off of both levels and the release bars from one clean build, and the project's own checks on the final layouts that pass (flat timing in both modes at both corners with `scan_en` to every scan enable pin, the Liberty views of both levels at all three corners, the hand-off SDCs against sign-off, clk_ro insertion and balance, TopMetal2 spacing, IR shares, feed points, scan shift through all 20 chains, four-state reset, floorplan targets and the withdrawn macro), each with a failing case in `make check-bad`. The flow's timing equals sign-off's to the picosecond at every corner and mode of both levels (run record "Flow timing against sign-off").
+Closed: specification, interface and register map (doc/, the register table checked against the RTL by `scripts/check_register_map.py`), design review table, reference model, RTL of both levels (frozen, below), self-checking testbench and the partition's port bench, constraints of the func and shift modes at both levels with `scan_en` timed in the shift mode, the flow from synthesis to GDS with a five-round ECO, the hand-off of both levels (`make views`) with the top's Liberty views written from the flat design and an SDC for each mode and corner that loads without the sign-off command, sign-off of both levels and the release bars from one clean build, and the project's own checks on the final layouts that pass (flat timing in both modes at both corners with `scan_en` to every scan enable pin, the Liberty views of both levels at all three corners, the hand-off SDCs against sign-off, clk_ro insertion and balance, TopMetal2 spacing, IR shares, feed points, scan shift through all 20 chains, four-state reset, floorplan targets, the withdrawn macro and the kit's antenna deck in its stricter form on the top's GDS), each with a failing case in `make check-bad`. The flow's timing equals sign-off's to the picosecond at every corner and mode of both levels (run record "Flow timing against sign-off").
 
 Open, as a listed miss: the spread of the top's own clock arrivals (`check-clock-spread`). `clk_trg` registers arrive over 0.206 ns at the slow corner against the project's bound of 0.200 ns, and the farthest `clk_ring` port register lies 0.125 ns before its clock's mean against 0.100 ns. The typical and fast corners pass. Three attempts at the tree and the ECO are recorded in the pending list and in run record "Top clock balance and partition latency" (0.231, 1.186 and 0.308 ns), and the floorplan of release 1.0 brought it to 0.206 ns. The tree balances on placement parasitics that misjudge long upper-layer runs by up to 0.5 ns, and the ECO's delay cells land where the legalizer finds room. `clk_ring` is built by the tree builder.
 
@@ -38,7 +38,7 @@ Known weaknesses:
 * Sign-off reports no worst slack of the input paths alone, so `check-handoff-sdc` catches a wrong input budget only where an input path is the worst of its mode and corner.
 * The top's flow reads placement parasitics that read long clock runs on the upper layers as slower than they are, so the top's clock tree is balanced again by the ECO on the extracted layout, whose delay cells land where the legalizer finds room.
 * Scan capture is not simulated and no test pattern generation has been run; the scan shift script covers the chains, and capture paths are timed at the shift rate.
-* Sign-off does not see antennas across a hardened block's edge. The kit's deck in its stricter form found one net at 201.8 in make-clean-4 (limit 200, up to 220 may stand, run record "Antennas at the partition edge"), and it was not run on make-clean-5.
+* Sign-off does not see antennas across a hardened block's edge, so `check-antenna-strict` runs the kit's deck in its stricter form on the top's GDS (limit 200, up to 220 may stand). Run antenna-strict-2 found no net at 200 or more on make-clean-5's layout, and the same deck with its limit lowered to 150 put the highest at 199.7 (make-clean-4 had one net at 201.8, run record "Antennas at the partition edge"). The check came after make-clean-5 and was run on its GDS alone, not within its `make signoff`.
 * The design's assertions are held off by the bench until its first reset, and the frame-number wrap is tested by a bench run of about 60 s outside the twelve sign-off runs.
 * OpenSTA counts antenna diodes as loads, so the flow's own reports show fanout misses in the partition that sign-off does not count.
 
