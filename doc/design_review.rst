@@ -127,3 +127,33 @@ The top's ``clk_trg`` tree was rebuilt during closure, when its registers arrive
      - minor
      - Clock trims run in the first two of the five ECO rounds, and the last three only repair. The spread check runs on the final layout.
      - ``eco_rounds.txt`` of each build; ``check-clock-spread``
+
+Power changes of release 1.1
+----------------------------
+
+The changes that release 1.1 makes for power (each pixel's threshold source register loaded once a row in place of a shifting chain, the partition's boundary groups loaded only with their strobes, and each accumulator column clocked only on the first age and on nonzero pixels) were reviewed the same way against the requirements and the specification. The review ran the bench, the four-state reset script, and simulations of the old and new RTL side by side that compared every output on every edge over about 1,300 frames with random resets of all three domains, 18 trigger resets placed at chosen edges after a commit, and the partition alone with random data on every port while its strobe was low. No output differed. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR21
+     - With the threshold unit's output loading all 16 pixel registers, each bit of the top's worst path (carry register through the final add, +0.112 ns at the slow corner in release 1.0) drives 15 more register inputs and their wire in the source block. Re-timed on the release layout, the added pins alone leave -0.020 ns and 30 fF of wire -0.121 ns before repair.
+     - minor
+     - A one-entry register takes the threshold unit's output as the chain's first stage did, and the pixel registers load from it one edge later. The last pixel is final at ``C + 23 + 18y``, one edge before the strobe, and the next row's first pixel loads one edge after the pipes sample.
+     - sign-off setup of the top (func, slow); ``check-flat-timing``; assertion ``source_stable_at_strobe`` in every bench run
+   * - DR22
+     - The workload's pixels are 2 to 14, so no pixel is zero. On ``u_part0`` (rates 0, -8 and +8 across its lanes) the column gates open on 47%, 100% and 47% of the accumulate cycles, and only masked rows and pixels shifted in from outside the cell save power.
+     - minor
+     - The saving is taken from sign-off's power on the workload, not from a share of zero pixels.
+     - sign-off power goal of the partition
+   * - DR23
+     - The specification's threshold schedule named one edge for the source register, which now holds only the strobe and row.
+     - minor
+     - The schedule gives each pixel's load edge and the strobe edge.
+     - specification, section Thresholds

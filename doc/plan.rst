@@ -148,16 +148,17 @@ Thresholds
 
 The background unit handles row ``y`` in the 18 edges ``C + 3 + 18y`` to ``C + 20 + 18y``. Within that window each background macro makes five accesses: it reads the raw half-row, reads the two background words, and writes them back updated. The threshold row ``y`` (16 thresholds of 13 bits) is then broadcast.
 
-=============  =========  ===============================================
-Edge           No stall   Event
-=============  =========  ===============================================
-C + 24 + 18y   55 + 18y   threshold source register (top)
-C + 25 + 18y   56 + 18y   broadcast pipe register
-C + 26 + 18y   57 + 18y   partition ``thr_`` boundary register
-C + 27 + 18y   58 + 18y   lanes' threshold register, used by S6 at C + 28 + 18y
-=============  =========  ===============================================
+=================  ==============  ===============================================
+Edge               No stall        Event
+=================  ==============  ===============================================
+C + 8 + 18y + j    39 + 18y + j    threshold source register of pixel ``j`` (top)
+C + 24 + 18y       55 + 18y        threshold strobe and row (top)
+C + 25 + 18y       56 + 18y        broadcast pipe register
+C + 26 + 18y       57 + 18y        partition ``thr_`` boundary register
+C + 27 + 18y       58 + 18y        lanes' threshold register, used by S6 at C + 28 + 18y
+=================  ==============  ===============================================
 
-The last background window ends at ``C + 290``. The raw staging write of the next frame's word 0 is sampled at ``C + 291`` at the earliest, so the two never meet on a macro.
+Each pixel's source register loads once a row, from a one-entry register behind the threshold datapath, and none loads on an edge at which the pipes sample the strobe. The last background window ends at ``C + 290``. The raw staging write of the next frame's word 0 is sampled at ``C + 291`` at the earliest, so the two never meet on a macro.
 
 Configuration in use
 ~~~~~~~~~~~~~~~~~~~~

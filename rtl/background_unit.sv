@@ -152,7 +152,35 @@ module background_unit
   );
 
   // threshold source registers, one a pixel, each loaded once a row so that
-  // the long broadcast nets to both pipes change only once a row
+  // the long broadcast nets to both pipes change only once a row; the entry
+  // register keeps the threshold unit's output at one load, as the chain's
+  // first stage did
+  logic                entry_clk;
+  logic                entry_valid;
+  logic [3:0]          entry_index;
+  logic [SUM_BITS-1:0] entry_threshold;
+
+  clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (product_valid),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_threshold <= threshold;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+      entry_index <= 4'd0;
+    end else begin
+      entry_valid <= product_valid;
+      entry_index <= product_index;
+    end
+  end
+
   for (genvar j = 0; j < COLUMNS; j++) begin : g_column
     localparam int X = 8 * ((j >> 2) & 1) + 4 * (j >> 3) + (j & 3);
     logic                column_clk;
@@ -160,19 +188,19 @@ module background_unit
 
     clock_gate u_column_gate (
       .clk       (clk),
-      .enable    (product_valid && product_index == 4'(j)),
+      .enable    (entry_valid && entry_index == 4'(j)),
       .scan_en   (scan_en),
       .gated_clk (column_clk)
     );
 
     always_ff @(posedge column_clk) begin
-      column_threshold <= threshold;
+      column_threshold <= entry_threshold;
     end
 
     assign thr_data[SUM_BITS * X +: SUM_BITS] = column_threshold;
   end
 
-  // the row strobe waits two edges after the last load, to keep the broadcast on its schedule
+  // the row strobe waits one edge after the last load, to keep the broadcast on its schedule
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
@@ -204,6 +232,12 @@ module background_unit
     else
       thr_row <= thr_row + 4'd1;
   end
+
+  // the pipes sample the source on the strobe, so no pixel may load then
+  source_stable_at_strobe: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(thr_valid && entry_valid)
+  );
 
   window_clear_of_raw_writes: assert property (
     @(posedge clk) disable iff (!rst_n)

@@ -122,7 +122,8 @@ module track_lane
   end
 
   // accumulators (S5), each column clocked only on the first age and on
-  // nonzero pixels, since most pixels of a frame are zero
+  // nonzero pixels, so that masked rows and pixels shifted in from outside
+  // the cell leave its sum unclocked
   logic [COLUMNS-1:0][SUM_BITS-1:0] sum;
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_accumulate
