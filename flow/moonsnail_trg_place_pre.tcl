@@ -288,6 +288,106 @@ foreach net $bus_nets {
 }
 utl::info FLW 62 "pass-through bus of [llength $bits] bits with [llength $bus_cells] repeaters"
 
+# the threshold broadcast to the east pipe, repeated by hand along the north
+# margin like the pass-through bus; repair had put a sg13g2_buf_8 about every
+# 570 um on each bit's 4 mm run and isolated its loads in the west band with
+# more, 1,309 cells and 5.8 mW of the top's 29.4 mW at the typical corner in
+# make-clean-5, where a sg13g2_buf_4 every 800 um stays within the slew bound
+# (0.57 ns at the slow corner) and leaves most of the cycle
+set margin_bottom 0
+foreach entry $block_grid {
+  lassign $entry name orientation column row
+  if {$row eq "north"} {
+    set margin_bottom [expr {max($margin_bottom, [[[$block findInst $name] getBBox] yMax] + round($macro_halo * $dbu))}]
+  }
+}
+set margin_rows [expr {([$core yMax] - $margin_bottom) / $row_pitch - 1}]
+set thr_master [[ord::get_db] findMaster $thr_bus_buffer]
+set thr_repeat [expr {round($thr_bus_repeat * $dbu)}]
+set thr_cells {}
+set thr_nets {}
+set bits {}
+set east_registers {}
+foreach cell [get_cells $thr_bus_registers] {
+  lappend east_registers [sta::sta_to_db_inst $cell]
+}
+foreach east $east_registers {
+  set load [$east findITerm D]
+  if {$load eq "NULL"} {
+    continue
+  }
+  set chain {}
+  while {1} {
+    set driver [[$load getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend chain [$inst getName]
+    set load [$inst findITerm A]
+  }
+  if {[llength $chain]} {
+    remove_buffers {*}[get_cells $chain]
+  }
+  set source [[[$east findITerm D] getNet] getFirstOutput]
+  if {$source ne "NULL" && [string match sg13g2_sdf* [[[$source getInst] getMaster] getName]]} {
+    lappend bits [list [$east findITerm D] [lindex [[$east findITerm D] getAvgXY] 2]]
+  }
+}
+set rank 0
+foreach bit [lsort -integer -index 1 $bits] {
+  set load [lindex $bit 0]
+  set net [$load getNet]
+  lassign [[$net getFirstOutput] getAvgXY] found west_x west_y
+  lassign [$load getAvgXY] found east_x east_y
+  set track [expr {$margin_bottom + (1 + $rank * $margin_rows / [llength $bits]) * $row_pitch}]
+  set path [list $west_x $west_y $west_x $track $east_x $track $east_x $east_y]
+  set length [expr {abs($track - $west_y) + abs($east_x - $west_x) + abs($east_y - $track)}]
+  set count [expr {int(ceil(double($length) / $thr_repeat))}]
+
+  # the loads past the middle of the die move to the last repeater, and the
+  # first stands beside the driver, so that the register's own net keeps only
+  # its loads in the west band, which repair may buffer
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lindex [$iterm getAvgXY] 1] > $middle_x} {
+      lappend far $iterm
+      $iterm disconnect
+    }
+  }
+  for {set step 0} {$step < $count} {incr step} {
+    set along [expr {$step * $length / $count}]
+    foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+      set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$along <= $leg} {
+        set x [expr {$x0 + ($x1 > $x0 ? $along : -$along) * ($x1 != $x0)}]
+        set y [expr {$y0 + ($y1 > $y0 ? $along : -$along) * ($y1 != $y0)}]
+        break
+      }
+      set along [expr {$along - $leg}]
+    }
+    set buffer [odb::dbInst_create $block $thr_master thr_bus_buffer_[llength $thr_cells]]
+    set output [odb::dbNet_create $block thr_bus_net_[llength $thr_cells]]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {min($x, [$core xMax] - [$thr_master getWidth])}] $y
+    $buffer setPlacementStatus PLACED
+    lappend thr_cells [$buffer getName]
+    lappend thr_nets $output
+    set net $output
+  }
+  foreach iterm $far {
+    $iterm connect $net
+  }
+  incr rank
+}
+global_connect
+set_dont_touch [get_cells $thr_cells]
+foreach net $thr_nets {
+  $net setDoNotTouch 1
+}
+utl::info FLW 63 "threshold broadcast of [llength $bits] bits with [llength $thr_cells] repeaters"
+
 # a buffer beside every partition output, held through the placement repairs
 # like the trees above; the views give the outputs a weak drive, and repair
 # neither sizes a block's driver nor buffers its net, so a gate placed away

@@ -17,12 +17,24 @@ if {[info exists env(SPEF)] && $env(SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# sign-off's activity, by pin name
+# sign-off's activity, by pin name; cells that repair names by a running
+# count (wire12345) take their driver's activity instead, since another run
+# gives the same name to a cell on another net. Only the file's table is
+# read, because its own loop would annotate every pin by name.
 namespace eval ::so {}
-source $env(ACTIVITY)
+set file [open $env(ACTIVITY)]
+foreach line [split [read $file] \n] {
+  if {[string match {set "::so::activity(*} $line]} {
+    eval $line
+  }
+}
+close $file
 set matched 0
 foreach pin [get_pins -hierarchical *] {
   set name [string map {\\ {} / .} [get_full_name $pin]]
+  if {[regexp {^(wire|load_slew|gain|rebuffer|split|place|hold|input|output|clone)[0-9]+\.} $name]} {
+    continue
+  }
   if {[info exists ::so::activity($name)]} {
     sta::set_power_pin_activity $pin {*}$::so::activity($name)
     incr matched
@@ -46,7 +58,7 @@ proc root_activity {iterm_name fallback} {
   return $fallback
 }
 proc mark_net {net activity} {
-  global tree
+  global tree clock_name
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
@@ -77,7 +89,7 @@ proc mark_net {net activity} {
         set output [$inst findITerm Y]
       }
       if {$output ne "NULL" && [$output getNet] ne "NULL" && ![info exists tree([string map {\\ {}} [$inst getName]])]} {
-        set tree([string map {\\ {}} [$inst getName]]) 1
+        set tree([string map {\\ {}} [$inst getName]]) $clock_name
         set pin [get_pins -quiet "[$inst getName]/[[$output getMTerm] getName]"]
         if {$pin ne ""} {
           sta::set_power_pin_activity $pin {*}$activity
@@ -92,17 +104,19 @@ foreach clock_port {clk_trg clk_ring clk_ro} {
   if {$bterm eq "NULL"} {
     continue
   }
+  set clock_name $clock_port
   mark_net [$bterm getNet] [root_activity $clock_port {2.8e8 0.5}]
 }
 
-# totals by group
+# totals by group, each clock's tree on its own and the hand-placed bus
+# repeaters apart from repair's
 set groups {}
 set counts {}
 foreach inst [sta::network_leaf_instances] {
   set name [string map {\\ {}} [get_full_name $inst]]
   set master [get_property $inst ref_name]
   if {[info exists tree($name)]} {
-    set group "clock tree"
+    set group "clock tree $tree($name)"
   } elseif {[string match sg13g2_*gcp_* $master]} {
     set group "clock gates"
   } elseif {[string match sg13g2_*df* $master]} {
@@ -111,6 +125,8 @@ foreach inst [sta::network_leaf_instances] {
     set group "memories"
   } elseif {[regexp {^(gain|rebuffer|split|wire|load_slew)} $name]} {
     set group "repair buffers"
+  } elseif {[regexp {^(pass|thr)_bus_buffer_} $name]} {
+    set group "bus repeaters"
   } elseif {[string match sg13g2_dlygate* $master]} {
     set group "delay cells"
   } elseif {[regexp {^sg13g2_(fill|decap|antenna)} $master]} {
