@@ -65,21 +65,27 @@ foreach net [$block getNets] {
 # was missed by 5 ps on one leaf (run part-route-2)
 set clock_slew_bound 0.18
 set clock_next_size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+# a leaf may need two steps from sg13g2_buf_4, so the pins are read again
+# after each pass
 set resized {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] <= $clock_slew_bound} {
-    continue
-  }
-  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {[dict exists $clock_next_size $master] && [lsearch -exact $resized [get_name $cell]] < 0} {
-      replace_cell $cell [dict get $clock_next_size $master]
-      lappend resized [get_name $cell]
+for {set pass 0} {$pass < 2} {incr pass} {
+  set sized {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= $clock_slew_bound} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {[dict exists $clock_next_size $master] && [lsearch -exact $sized [get_name $cell]] < 0} {
+        replace_cell $cell [dict get $clock_next_size $master]
+        lappend sized [get_name $cell]
+      }
     }
   }
+  lappend resized {*}$sized
 }
-utl::info FLW 83 "[llength $resized] clock buffers sized up for slew"
+utl::info FLW 83 "[llength $resized] clock buffer sizes raised for slew"
 
 # a leaf buffer already at its largest size whose sinks still come near
 # the limit (a wire round the background SRAMs, 156 ps at the typical corner

@@ -102,10 +102,6 @@ set test_tree_buffers {sg13g2_buf_2 0.03 sg13g2_buf_4 0.06 sg13g2_buf_8 0.12 sg1
 # repeater spacing and cell on the pass-through bus
 set pass_bus_repeat 800.0
 set pass_bus_buffer sg13g2_buf_4
-# the same for the threshold broadcast to the east pipe's registers
-set thr_bus_registers {east_thr_data*}
-set thr_bus_repeat 800.0
-set thr_bus_buffer sg13g2_buf_4
 
 # clock trees: clk_ro by hand, with its repeater spacing and cells
 set clock_ro_repeat 800.0
@@ -125,9 +121,6 @@ set clock_trg_repeat 800.0
 set clock_trg_trunk_buffer sg13g2_buf_16
 set clock_trg_tap_buffer sg13g2_buf_16
 set clock_trg_leaf_buffer sg13g2_buf_8
-# taps and leaves are then sized for their estimated load in pF, for at
-# most about 0.15 ns of slew at the slow corner
-set clock_trg_buffers {sg13g2_buf_4 0.05 sg13g2_buf_8 0.16 sg13g2_buf_16 1.0}
 # in place of a clock gate over ungated registers, about as slow as the gate
 set clock_trg_stand_in_buffer sg13g2_buf_1
 set clock_region_size 8

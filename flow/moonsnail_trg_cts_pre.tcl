@@ -296,7 +296,6 @@ foreach region [clock_regions $top_loads $clock_region_size] {
 # partitions, and that wait goes in once ahead of this buffer, so that the
 # delay cells are common to every path between two of the top's registers
 # and on-chip variation on them cancels
-set trunk_first [llength $clock_cells]
 set pin_box [[$block findBTerm clk_trg] getBBox]
 set pin_x [expr {max([$pin_box xMin], [$core xMin])}]
 set pin_y [$pin_box yMin]
@@ -304,74 +303,6 @@ set pin_net [clock_buffer clk_trg $clock_trg_trunk_buffer $pin_x $pin_y $trg_roo
 clock_spread clk_trg $clock_trg_trunk_buffer $repeat $pin_net $pin_x $pin_y $partition_taps
 set top_net [clock_buffer clk_trg $clock_trg_trunk_buffer $pin_x $pin_y $pin_net]
 clock_spread clk_trg $clock_trg_trunk_buffer $repeat $top_net $pin_x $pin_y $taps
-
-# taps and leaves take the smallest cell that drives their pins and
-# estimated wire within the bound. A net that reaches within 20 um of an
-# SRAM keeps its cell, since its route goes round the SRAM: in top-power-1
-# two leaves and a tap sized there on placement reached 0.36 ns of slew at
-# the slow corner on the global routes. The buffers beside the gates and
-# stand-ins keep theirs, so that the branches below them stay alike, as a
-# branch early by less than the smallest delay cell stays early. The trunk
-# keeps its cell too, since sg13g2_buf_8 runs of 800 um left up to 1.0 ns of
-# slew round the SRAMs on the global routes (top-power-1).
-set wire_capacitance [expr {[est::wire_clk_capacitance [sta::cmd_scene]] * 1e6}]
-set pin_capacitance {}
-set sram_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $sram_masters} {
-    lappend sram_boxes [$inst getBBox]
-  }
-}
-set reach [expr {round(20.0 * $dbu)}]
-set sized {}
-foreach name [lrange $clock_cells 0 [expr {$trunk_first - 1}]] {
-  set inst [$block findInst $name]
-  if {![string match clk_trg_buffer_* $name] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set feed [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$feed ne "NULL" && ([[$feed getMTerm] getName] eq "GCLK" || [string match clk_trg_stand_* [[$feed getInst] getName]])} {
-    continue
-  }
-  set net [[$inst findITerm X] getNet]
-  set box [$net getTermBBox]
-  set keep 0
-  foreach sram $sram_boxes {
-    if {[$box xMax] > [$sram xMin] - $reach && [$box xMin] < [$sram xMax] + $reach \
-        && [$box yMax] > [$sram yMin] - $reach && [$box yMin] < [$sram yMax] + $reach} {
-      set keep 1
-    }
-  }
-  set load 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [$master getName] in $sram_masters} {
-      set keep 1
-      break
-    }
-    set key [$master getName]/[[$iterm getMTerm] getName]
-    if {![dict exists $pin_capacitance $key]} {
-      dict set pin_capacitance $key [get_property [lindex [get_lib_pins */$key] 0] capacitance]
-    }
-    set load [expr {$load + [dict get $pin_capacitance $key]}]
-  }
-  if {$keep} {
-    dict incr sized kept
-    continue
-  }
-  set load [expr {$load + 1.2 * ([$box dx] + [$box dy]) / $dbu * $wire_capacitance}]
-  foreach {master limit} $clock_trg_buffers {
-    if {$load <= $limit} {
-      break
-    }
-  }
-  $inst swapMaster [[ord::get_db] findMaster $master]
-  dict incr sized $master
-}
-utl::info FLW 73 "clk_trg buffers by load: $sized"
 
 global_connect
 set_propagated_clock [get_clocks clk_trg]

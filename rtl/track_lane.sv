@@ -121,34 +121,25 @@ module track_lane
     end
   end
 
-  // accumulators (S5), each column clocked only on the first age and on
-  // nonzero pixels, so that masked rows and pixels shifted in from outside
-  // the cell leave its sum unclocked
-  logic [COLUMNS-1:0][SUM_BITS-1:0] sum;
+  // accumulators (S5)
+  logic                              accumulate_clk;
+  logic [COLUMNS-1:0][SUM_BITS-1:0]  sum;
 
-  for (genvar column = 0; column < COLUMNS; column++) begin : g_accumulate
-    logic [PIXEL_BITS-1:0] pixel;
-    logic                  column_clk;
-    logic [SUM_BITS-1:0]   column_sum;
+  clock_gate u_accumulate_gate (
+    .clk       (clk),
+    .enable    (accumulate_load),
+    .scan_en   (scan_en),
+    .gated_clk (accumulate_clk)
+  );
 
-    assign pixel = shifted[column*PIXEL_BITS +: PIXEL_BITS];
-
-    clock_gate u_accumulate_gate (
-      .clk       (clk),
-      .enable    (accumulate_load && (accumulate_first || pixel != '0)),
-      .scan_en   (scan_en),
-      .gated_clk (column_clk)
-    );
-
-    always_ff @(posedge column_clk) begin
+  always_ff @(posedge accumulate_clk) begin
+    for (int column = 0; column < COLUMNS; column++) begin
       if (accumulate_first) begin
-        column_sum <= SUM_BITS'(pixel);
+        sum[column] <= SUM_BITS'(shifted[column*PIXEL_BITS +: PIXEL_BITS]);
       end else begin
-        column_sum <= column_sum + SUM_BITS'(pixel);
+        sum[column] <= sum[column] + SUM_BITS'(shifted[column*PIXEL_BITS +: PIXEL_BITS]);
       end
     end
-
-    assign sum[column] = column_sum;
   end
 
   // flag and excess (S6), zero where the sum is not over its threshold
