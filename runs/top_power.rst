@@ -1,7 +1,7 @@
 Top power: threshold broadcast and clk_trg tree
 ================================================
 
-Release 1.0 (make-clean-5) draws 29.35 mW in the top's own cells at the typical corner with the workload's activity, of 176.05 mW with the four partitions. These runs take the threshold broadcast's repeaters out of repair's hands and size the taps and leaves of the hand-built ``clk_trg`` tree for their load. They were run from make-clean-5's global placement through global routing, on make-clean-5's partition views, with 4 threads. Every power figure below is an estimate from ``scripts/power_estimate.tcl`` with make-clean-5's activity, on placement parasitics at the tree stage and on global-route parasitics at the routing stage, unless it is marked as sign-off's.
+Release 1.0 (make-clean-5) draws 29.35 mW in the top's own cells at the typical corner with the workload's activity, of 176.05 mW with the four partitions. These runs take the threshold broadcast's repeaters out of repair's hands and size the taps and leaves of the hand-built ``clk_trg`` tree for their load. They were run from make-clean-5's global placement through global routing, and the last of them through routing and the ECO, on make-clean-5's partition views, with 4 threads. Every power figure below is an estimate from ``scripts/power_estimate.tcl`` with make-clean-5's activity, on placement parasitics at the tree stage and on global-route parasitics at the routing stage, unless it is marked as sign-off's.
 
 Where the power went
 --------------------
@@ -54,7 +54,7 @@ The power estimate needed three changes for the top. The activity file annotates
 Figures
 -------
 
-make-clean-5 against top-power-3, the configuration committed, at the tree stage and after global routing and its repairs:
+make-clean-5 against top-power-3, the configuration of commit 225535d, at the tree stage and after global routing and its repairs:
 
 =======================  ============  ============  ============  ============
                          make-clean-5  top-power-3   make-clean-5  top-power-3
@@ -91,9 +91,37 @@ clock pins over 0.18 ns, and their cell   8, _8         7 _4, 4 _8   8, _8      
 
 Repair at global routing aims at 0.05 ns of setup, so +0.040 ns is a miss of 10 ps on its own margin. Its worst path in top-power-3 is the enable of ``u_record.u_fifo.u_tail_gate``'s copies; the threshold path into ``source_thr_data[198]`` reads +0.11 ns. Make-clean-5 read +0.106 ns at this stage and +0.112 ns at sign-off after its ECO, which rebalances the tree on the extracted layout.
 
+Routed and after the ECO
+------------------------
+
+top-power-3 was then routed (0 violations, 15 minutes at 4 threads), finished, and put through the Makefile's five ECO rounds, with the ECO's clock slew step as it stands after commit d53b1e9, which sizes ``sg13g2_buf_4`` up as well. On the extracted layout before the ECO the ``clk_trg`` branches read 4.129 to 4.983 ns, against 4.063 to 5.034 ns in make-clean-5:
+
+::
+
+    [INFO FLW-0096] clk_trg branches as extracted: 135, means 4.129 to 4.983 ns
+    [INFO FLW-0093] 128 clock branches delayed
+    round 2 slow  setup wns   0.223 tns     0.000  hold wns   0.241 tns     0.000  slew 21 cap 0 fanout 11  rerouted 61 nets, 0 router violations
+    round 2 fast  setup wns   2.319 tns     0.000  hold wns   0.060 tns     0.000  slew 21 cap 0 fanout 11  rerouted 61 nets, 0 router violations
+
+==============================================  ==============  ==============
+After the ECO (flow's timing, extracted)        make-clean-5    top-power-3
+==============================================  ==============  ==============
+setup, func slow (ns)                           +0.112          +0.229
+hold, func fast (ns)                            +0.060          +0.060
+top's own power (mW, estimate with typ SPEF)    29.27           26.68
+clk_trg tree (mW, estimate)                     7.40            6.37
+clk_trg spread, slow (``check-clock-spread``)   0.206           0.467
+farthest clk_trg port register from the mean    within 0.070    -0.111
+flow slew count at slow                         0               20
+==============================================  ==============  ==============
+
+The 20 slew misses are all on one net, the enable of ``u_record.u_pipe_gate``'s copies with its 16 antenna diodes, at 1.57 ns against the flow's own bound of 0.8 ns; the kit's limits are met on every pin. The spread of 0.467 ns is a regression of the listed miss: the earliest registers are the handshake synchronizers (``status_acknowledge_reg``, 4.607 ns) and the latest ``u_record.u_fifo.tail_data[19]_reg`` (5.074 ns), and the ECO's delay cells did not bring the branches together as they did on the release tree. Its cause was not found. Until it is, the sizing of the taps and leaves is the first suspect, and the threshold broadcast does not touch the tree.
+
 What was not run
 ----------------
 
 On the RTL of commit 08b85f6, global placement and placement with these hooks were run once (4 threads, 5 minutes): the broadcast was built with the same 208 bits and 1,186 repeaters, and setup read +0.09 ns after the placement's repair. No later stage was run on that RTL.
 
-No run went past global routing, so the routed and extracted timing, the ECO's rebalancing, the clock spread at sign-off (0.206 ns in release 1.0, a listed miss) and sign-off's power of these layouts are not known. The spread on the global routes is 0.14 ns wider than make-clean-5's and the ECO has to take it out. All power figures use make-clean-5's activity. The threshold source now loads each pixel once a row instead of shifting every cycle (RTL of commit d53b1e9 and 08b85f6, not in these runs), which cuts the broadcast's toggling and with it most of the 0.9 mW that its repeaters save here, since most of that power is in the wire. With the top's own cells at about 27.5 mW after these changes, if sign-off moves as the estimate does, the target of 4 to 5 mW below release 1.0 is not reached by the flow alone; the remaining large items are the two buses' wires (about 4.8 mW of switching at the estimate), the tree's trunk (2.7 mW, mostly its 39 mm of wire at clock rate) and the registers' clock pins.
+Only top-power-3 went past global routing. Sign-off was not run on it, so sign-off's power, timing with its own extraction and its clock-pin slew are not known, and the clock-spread check was run at the slow corner only. The shift mode was not timed after the ECO, and the typical corner only by the ECO's report (setup +1.556 ns, hold +0.124 ns). All power figures use make-clean-5's activity. The threshold source now loads each pixel once a row instead of shifting every cycle (RTL of commit d53b1e9 and 08b85f6, not in these runs), which cuts the broadcast's toggling and with it most of the 0.9 mW that its repeaters save here, since most of that power is in the wire. With the top's own cells at about 26.7 mW after the ECO by the estimate, 2.6 mW below release 1.0, the target of 4 to 5 mW below release 1.0 is not reached by the flow alone; the remaining large items are the two buses' wires (about 4.8 mW of switching at the estimate), the tree's trunk (2.7 mW, mostly its 39 mm of wire at clock rate) and the registers' clock pins.
+
+Commit b1eed31 took the top's place and tree hooks back to release 1.0's, so these figures describe commit 225535d and not the current flow. The estimate's changes stay.
