@@ -56,23 +56,23 @@ Figures
 
 make-clean-5 against top-power-3, the configuration of commit 225535d, at the tree stage and after global routing and its repairs:
 
-=======================  ============  ============  ============  ============
-                         make-clean-5  top-power-3   make-clean-5  top-power-3
-                         tree          tree          routing       routing
-=======================  ============  ============  ============  ============
-clk_trg tree (mW)        6.60          5.51          6.61          5.52
-clk_ro and clk_ring      0.74          0.74          0.74          0.74
-bus repeaters            2.17          5.85          2.17          5.85
-repair buffers           6.04          1.29          6.33          1.73
-flip-flops               6.22          6.42          6.18          6.33
-memories                 3.43          3.43          3.43          3.43
-gates, delay, logic      1.58          1.57          1.60          1.59
-total (mW, estimate)     26.78         24.81         27.05         25.19
-setup slow / fast (ns)   +0.097/+2.14  +0.057/+2.12  +0.106/+2.13  +0.040/+2.15
-hold slow / fast (ns)    +0.119/+0.033 +0.106/+0.033 +0.053/+0.030 +0.076/+0.030
-overflow                 --            --            0             0
-cells                    13,203        13,136        13,664        13,586
-=======================  ============  ============  ============  ============
+=======================  =============  =============  =============  =============
+                         make-clean-5   top-power-3    make-clean-5   top-power-3
+                         tree           tree           routing        routing
+=======================  =============  =============  =============  =============
+clk_trg tree (mW)        6.60           5.51           6.61           5.52
+clk_ro and clk_ring      0.74           0.74           0.74           0.74
+bus repeaters            2.17           5.85           2.17           5.85
+repair buffers           6.04           1.29           6.33           1.73
+flip-flops               6.22           6.42           6.18           6.33
+memories                 3.43           3.43           3.43           3.43
+gates, delay, logic      1.58           1.57           1.60           1.59
+total (mW, estimate)     26.78          24.81          27.05          25.19
+setup slow / fast (ns)   +0.097/+2.14   +0.057/+2.12   +0.106/+2.13   +0.040/+2.15
+hold slow / fast (ns)    +0.119/+0.033  +0.106/+0.033  +0.053/+0.030  +0.076/+0.030
+overflow                 --             --             0              0
+cells                    13,203         13,136         13,664         13,586
+=======================  =============  =============  =============  =============
 
 Cells count the top's own instances without ties, fillers and diodes. The design area at global routing fell from 6,777,519 to 6,761,537 um2. The threshold broadcast's share is the rise in bus repeaters less the fall in repair buffers and the rise in the source registers' switching, which now carry their west-band wire: about 0.9 mW. The tree's share is 1.1 mW, of which 0.6 mW in the taps and 0.3 mW in the leaves.
 
