@@ -131,7 +131,7 @@ The top's ``clk_trg`` tree was rebuilt during closure, when its registers arrive
 Power changes of release 1.1
 ----------------------------
 
-The changes that release 1.1 makes for power (each pixel's threshold source register loaded once a row in place of a shifting chain, the partition's boundary groups loaded only with their strobes, and each accumulator column clocked only on the first age and on nonzero pixels) were reviewed the same way against the requirements and the specification. The review ran the bench, the four-state reset script, and simulations of the old and new RTL side by side that compared every output on every edge over about 1,300 frames with random resets of all three domains, 18 trigger resets placed at chosen edges after a commit, and the partition alone with random data on every port while its strobe was low. No output differed. The findings are below.
+The changes that release 1.1 makes for power (each pixel's threshold source register loaded once a row in place of a shifting chain, and the partition's boundary groups loaded only with their strobes) were reviewed, together with a third that was later withdrawn (each accumulator column clocked only on the first age and on nonzero pixels), the same way against the requirements and the specification. The review ran the bench, the four-state reset script, and simulations of the old and new RTL side by side that compared every output on every edge over about 1,300 frames with random resets of all three domains, 18 trigger resets placed at chosen edges after a commit, and the partition alone with random data on every port while its strobe was low. No output differed. The findings are below.
 
 .. list-table::
    :header-rows: 1
@@ -150,8 +150,8 @@ The changes that release 1.1 makes for power (each pixel's threshold source regi
    * - DR22
      - The workload's pixels are 2 to 14, so no pixel is zero. On ``u_part0`` (rates 0, -8 and +8 across its lanes) the column gates open on 47%, 100% and 47% of the accumulate cycles, and only masked rows and pixels shifted in from outside the cell save power.
      - minor
-     - The saving is taken from sign-off's power on the workload, not from a share of zero pixels.
-     - sign-off power goal of the partition
+     - The column gates were withdrawn. Their 48 gates grew the partition's die to 1,577,100 um2 against the goal of 1,572,000 and spread the port registers' clock arrivals to 0.516 ns in run part-power-1, for about 1.3 mW.
+     - sign-off goals and clocks of the partition
    * - DR23
      - The specification's threshold schedule named one edge for the source register, which now holds only the strobe and row.
      - minor
