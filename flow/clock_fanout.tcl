@@ -87,6 +87,21 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 utl::info FLW 83 "[llength $resized] clock buffer sizes raised for slew"
 
+# the leaf over a late port register takes the next size, which shortens
+# its stage, since sign-off holds port registers near their mean arrival
+set raised 0
+foreach pin $late_port_pins {
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[dict exists $clock_next_size $master]} {
+      replace_cell $cell [dict get $clock_next_size $master]
+      incr raised
+    }
+  }
+}
+utl::info FLW 87 "$raised leaves of late port registers sized up"
+
 # a leaf buffer already at its largest size whose sinks still come near
 # the limit (a wire round the background SRAMs, 156 ps at the typical corner
 # in make-clean-2) keeps its near sinks, and the others move to a copy of it

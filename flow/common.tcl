@@ -38,6 +38,10 @@ set repair_max_slew {}
 # chains of rebuffer cells are taken out after the setup repair at global
 # route, unless a level turns it off
 set grt_remove_chains 1
+# a port register whose clock comes this much in ns after the mean of the
+# port registers at the slow corner has its leaf sized up by the ECO; empty
+# for none
+set port_register_late_bound {}
 
 source flow/$level.tcl
 
@@ -176,6 +180,55 @@ proc remove_rebuffer_chains {} {
   }
   utl::info FLW 30 "[llength $chained] chained rebuffer cells removed"
   return [llength $chained]
+}
+
+# clock pins of the registers at the ends of port paths, as the port
+# budgets count them: the inputs other than clocks and test controls, and
+# every output
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_name $port]
+    if {![string match clk_* $name] && ![string match scan_* $name] && $name ne "test_mode"} {
+      lappend inputs $port
+    }
+  }
+  set clock_pins {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [string match sg13g2_*df* [get_property $cell ref_name]]} {
+      dict set clock_pins [get_name $cell] [get_pins -of_objects $cell -filter "name == CLK"]
+    }
+  }
+  return [dict values $clock_pins]
+}
+
+# clock pins of port registers that come more than the bound after their
+# mean arrival at the slow corner
+proc late_port_clock_pins {bound} {
+  set arrivals {}
+  foreach pin [port_registers] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals [list $pin $arrival]
+    }
+  }
+  if {![llength $arrivals]} {
+    return {}
+  }
+  set sum 0.0
+  foreach entry $arrivals {
+    set sum [expr {$sum + [lindex $entry 1]}]
+  }
+  set mean [expr {$sum / [llength $arrivals]}]
+  set late {}
+  foreach entry $arrivals {
+    if {[lindex $entry 1] - $mean > $bound} {
+      lappend late [lindex $entry 0]
+    }
+  }
+  utl::info FLW 86 "[llength $arrivals] port registers, mean clock arrival [format %.3f $mean] ns, [llength $late] later than [format %.2f $bound] ns after it"
+  return $late
 }
 
 # slew, capacitance and fanout violators; sta::max_fanout_violation_count

@@ -44,6 +44,13 @@ foreach scene $corners {
 foreach count [lrange [violation_counts] 0 1] {
   incr misses $count
 }
+# a port register clocked too long after the others misses sign-off's port
+# skew, which the repairs below do not see
+set late_port_pins {}
+if {$port_register_late_bound ne ""} {
+  set late_port_pins [late_port_clock_pins $port_register_late_bound]
+  incr misses [llength $late_port_pins]
+}
 hook eco extracted
 eco_round_line $eco_round "extracted, $misses misses"
 if {$misses == 0} {

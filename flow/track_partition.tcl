@@ -57,3 +57,6 @@ set early_clock_pins {RM_IHPSG13_1P_* A_CLK}
 # and the lanes east of the SRAMs all passes the channel's mouth on the
 # horizontal layers
 set grt_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.1}
+
+# eco
+set port_register_late_bound 0.40
