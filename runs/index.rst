@@ -367,6 +367,87 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
      - 0
      - 519,187 (partition), 400,632 (top)
 
+   * - antenna-strict-2
+     - moonsnail_trg
+     - make-clean-5 GDS, ``check-antenna-strict``
+     - antenna
+     - --
+     - --
+     - --
+     - --
+     - 0 over 200, highest 199.7
+     - --
+   * - part-tree
+     - track_partition
+     - make-clean-5 placement, tree stage alone with other buffer lists, spacing and clustering
+     - clock tree, power estimate
+     - +1.234 (committed tree)
+     - 0.00
+     - +0.030 (fast)
+     - --
+     - --
+     - --
+   * - top-power-1 to -3
+     - moonsnail_trg
+     - make-clean-5 global placement and partition views, threshold broadcast by hand and sized clk_trg taps and leaves
+     - global route (top-power-3 to the ECO)
+     - +0.040 (grt), +0.229 (ECO)
+     - 0.00
+     - +0.030, +0.060 (fast)
+     - 0
+     - 0
+     - --
+   * - part-power-1
+     - track_partition
+     - RTL of 08b85f6 (boundary groups and accumulator columns gated), tree of ``sg13g2_buf_4``
+     - sign-off, failed die area, port skew and clock-pin slew
+     - +0.257
+     - 0.00
+     - +0.049 (fast)
+     - 0
+     - 0
+     - 510,550
+   * - top-power-4
+     - moonsnail_trg
+     - RTL of 08b85f6 with part-power-1's views, release 1.0's top flow
+     - sign-off, failed levels and die area only
+     - +0.102
+     - 0.00
+     - +0.060 (fast)
+     - 0
+     - 0
+     - 407,837
+   * - part-power-2
+     - track_partition
+     - commit b1eed31, accumulators under one gate a lane
+     - sign-off, failed port skew
+     - +0.071
+     - 0.00
+     - +0.061 (fast)
+     - 0
+     - 0
+     - 503,585
+   * - part-power-2e
+     - track_partition
+     - part-power-2 with a sixth ECO round of commit a4ad574
+     - sign-off ``--only clocks`` passed
+     - +0.073
+     - 0.00
+     - +0.061 (fast)
+     - 0
+     - 0
+     - --
+   * - make-clean-6
+     - both
+     - fresh clone of cb4ec28, ``make signoff``
+     - stopped at the partition's first ECO round
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+
 Records:
 
 * Lane count at the first synthesis
@@ -385,3 +466,5 @@ Records:
 * Clean builds of the closure
 * Threshold path, flat timing, views and hand-off constraints
 * Power breakdown of release 1.0
+* Top power: threshold broadcast and clk_trg tree
+* Power recovery for release 1.1
