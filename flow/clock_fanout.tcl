@@ -87,20 +87,39 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 utl::info FLW 83 "[llength $resized] clock buffer sizes raised for slew"
 
-# the leaf over a late port register takes the next size, which shortens
-# its stage, since sign-off holds port registers near their mean arrival
-set raised 0
+# the leaf over a late port register takes the next size, and so does every
+# buffer above it whose net reaches its loads slowly, since sign-off holds
+# port registers near their mean arrival; a trunk sg13g2_buf_4 over 0.5 pF
+# of wire gave 0.80 ns of slew above the row gate in make-clean-7
+set clock_stage_slew_bound 0.30
+set raised {}
 foreach pin $late_port_pins {
-  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+  set sink $pin
+  set leaf 1
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $sink] -filter "direction == output"]
+    if {$driver eq ""} {
+      break
+    }
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
-    if {[dict exists $clock_next_size $master]} {
-      replace_cell $cell [dict get $clock_next_size $master]
-      incr raised
+    if {[string match sg13g2_*gcp_* $master]} {
+      set sink [get_pins -of_objects $cell -filter "name == CLK"]
+      continue
     }
+    if {![dict exists $clock_next_size $master] && $master ne "sg13g2_buf_16"} {
+      break
+    }
+    if {[dict exists $clock_next_size $master] && [lsearch -exact $raised [get_name $cell]] < 0 \
+      && ($leaf || [get_property $sink slew_max] > $clock_stage_slew_bound)} {
+      replace_cell $cell [dict get $clock_next_size $master]
+      lappend raised [get_name $cell]
+    }
+    set leaf 0
+    set sink [get_pins -of_objects $cell -filter "direction == input"]
   }
 }
-utl::info FLW 87 "$raised leaves of late port registers sized up"
+utl::info FLW 87 "[llength $raised] clock buffers above late port registers sized up"
 
 # a leaf buffer already at its largest size whose sinks still come near
 # the limit (a wire round the background SRAMs, 156 ps at the typical corner
