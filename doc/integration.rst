@@ -6,11 +6,11 @@ The block is handed over as two levels. ``track_partition`` is hardened once and
 Partition floorplan
 -------------------
 
-The partition core is sized from its own cell area, not from the memory stack. At the first three-lane placement (run part-place-3) the standard cells with scan flops took 417,267 um2 and the four 256x64 memories 372,722 um2. At the specified starting utilization of 52% that asks for 1,519,000 um2 of core, which at the largest allowed aspect of 1.5:1 gives a core of 1,508.2 x 1,005.5 um on the row and site grid. The aspect is taken at its limit because the memories set the height: four memories of 118.8 um and two channels must fit into it, and a squarer core would only lengthen the lanes' east-west runs.
+The partition core is sized from its own cell area, not from the memory stack. With the RTL of release 1.1 the synthesized standard cells with scan flops take 412,558 um2 and the four 256x64 memories 372,722 um2 (run make-clean-7). At the specified starting utilization of 52% that asks for about 1,510,000 um2 of core, which at the largest allowed aspect of 1.5:1 gives a core of 1,502.4 x 1,001.7 um on the row and site grid (52.18%) and a die of 1,522.6 x 1,024.4 um. Release 1.0's cells took 1,508.2 x 1,005.5 um of core. The aspect is taken at its limit because the memories set the height: four memories of 118.8 um and two channels must fit into it, and a squarer core would only lengthen the lanes' east-west runs.
 
 The memories form a column on the west edge. From north they are the left bank's low macro (R0, pins facing south), a channel, the left bank's high macro (MX, pins facing north), then the right bank's low macro (R0), a channel and its high macro (MX). The two macros of a bank face each other across their channel, which holds the bank's four 64-bit read registers (S2) beside the pins that drive them, so only the bank's 64-bit half-row leaves each channel eastwards. The memories block Metal1 to Metal4, and Metal5 runs east-west only, so no signal can cross the middle pair of memories north to south.
 
-The two channels are therefore not equal. The south channel is 100 um, enough for the right bank's read registers, and the north channel takes the rest of the height, 1,005.5 - 4 x 118.8 - 5 - 100 = 425.4 um. This moves the middle pair of memories to the south, so the lanes and the sequencer form one connected region north and east of it, and only the right bank's read path lies south of it. Its row register, bank mux and write registers are placed just east of the south channel's mouth. With equal channels of 245 um the placer filled both with lane logic and the first global route overflowed by 60,842 (run record "Partition congestion at global route").
+The two channels are therefore not equal. The south channel is 100 um, enough for the right bank's read registers, and the north channel takes the rest of the height, 1,001.7 - 4 x 118.8 - 5 - 100 = 421.5 um. This moves the middle pair of memories to the south, so the lanes and the sequencer form one connected region north and east of it, and only the right bank's read path lies south of it. Its row register, bank mux and write registers are placed just east of the south channel's mouth. With equal channels of 245 um the placer filled both with lane logic and the first global route overflowed by 60,842 (run record "Partition congestion at global route").
 
 The three lanes fill the 720 um east of the memories. All partition pins are on the east edge, where the lanes and the sequencer sit, and face a band of the top.
 
@@ -46,7 +46,7 @@ south     ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
 
 The west pins lie between 1,011.8 and 2,299.5 um from the south edge, north of the background memories, and the east pins between 1,044.5 and 1,152.1 um, on the line of the horizontal channel. The north pins lie between 184.8 and 1,001.8 um from the west edge, over the west band. ``scan_en`` and ``test_mode`` are placed by script on the south edge at the centre line of the vertical channel, where their trees divide between the west and east halves. The scan chain pins spread along the south edge. Figures are those of run make-clean-1.
 
-The pin placer may use Metal3 and Metal5 for pins on the west and east edges at both levels, and Metal2 and Metal4 on the top's north and south edges. It used only the lower layer: every partition pin is on Metal3, and the top's pins are on Metal3 on the west and east edges and on Metal2 on the north and south edges. The partition's 365 pins all lie on its east edge, between 2.1 and 967.3 um from its south edge. The position and layer of every pin at both levels are given in section Pin tables.
+The pin placer may use Metal3 and Metal5 for pins on the west and east edges at both levels, and Metal2 and Metal4 on the top's north and south edges. It used only the lower layer: every partition pin is on Metal3, and the top's pins are on Metal3 on the west and east edges and on Metal2 on the north and south edges. The partition's 365 pins all lie on its east edge, between 2.1 and 954.7 um from its south edge (run make-clean-7). The position and layer of every pin at both levels are given in section Pin tables.
 
 Routing layers
 --------------
@@ -233,7 +233,7 @@ Both tables are generated by ``scripts/pin_table.py``, which reads a LEF or the 
 Partition pins
 ~~~~~~~~~~~~~~
 
-The partition's table is generated from its abstract of run make-clean-4 (``build/track_partition/views/track_partition.lef``). The orientations of the four instances are given in section Top floorplan. In ``u_part2`` (R180) and ``u_part3`` (MX) a pin at ``y`` lies at 1,028.160 - ``y`` um from the partition's south edge.
+The partition's table is generated from its abstract of run make-clean-7 (``build/track_partition/views/track_partition.lef``). The orientations of the four instances are given in section Top floorplan. In ``u_part2`` (R180) and ``u_part3`` (MX) a pin at ``y`` lies at 1,024.380 - ``y`` um from the partition's south edge.
 
 .. include:: pins_track_partition.rst
 

@@ -167,6 +167,12 @@ foreach inst $partitions {
         if {$cross eq ""} {
           continue
         }
+        # a pin that ends inside a strap's width is only grazed, and the grid
+        # puts no via there
+        if {[lindex $cross 3] - [lindex $cross 1] < [lindex $strap 3] - [lindex $strap 1] \
+          && [lindex $cross 2] - [lindex $cross 0] < [lindex $strap 2] - [lindex $strap 0]} {
+          continue
+        }
         set x [expr {([lindex $cross 0] + [lindex $cross 2]) / 2}]
         set y [expr {([lindex $cross 1] + [lindex $cross 3]) / 2}]
         set joined 0
