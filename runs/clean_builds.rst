@@ -117,3 +117,27 @@ farthest port register from the mean    -0.444 ns         -0.109 ns         -0.0
 ======================================  ================  ================  ================
 
 In make-clean-5 sign-off read 0.20 ns of clock skew, 0.15 ns of port skew, 106 ps of clock-pin slew at the typical corner, 0.79% of static IR drop on the strap-end feed and 176 mW at the top.
+
+Release 1.1 builds
+------------------
+
+Three clean builds of the power changes were stopped once a fault showed in their partition, since the flow repeats exactly whatever the thread count: make-clean-6's partition equalled part-power-2 (5 threads) to the picosecond at its first ECO round at 12 threads.
+
+============  ========  ===============================================================================================
+Run           Commit    Outcome
+============  ========  ===============================================================================================
+make-clean-6  cb4ec28   stopped at the partition's first ECO round, which equalled part-power-2, whose sign-off failed port skew
+make-clean-7  a4ad574   partition through sign-off, which failed port skew by 0.011 ns (below); stopped in the top's tree stage
+make-clean-8  7a0aa37   stopped in the partition's placement: the committed feed points no longer matched the top's grid
+make-clean-9  a389bf2   the release 1.1 build
+============  ========  ===============================================================================================
+
+make-clean-7's partition passed every other check of sign-off that had finished (power 30.38 mW, slack, electrical, DRC, LVS, IR, gatesim, mutants):
+
+::
+
+    fail port_skew/func/slow_1p08V_125C/clk_trg: 0.51053 ns (at most 0.5), g_lane[0].u_lane.row[40]_reg/CLK at 3.214, mean 2.703; 1 of 362 port registers over
+
+Its ECO had sized up the leaf over ``row[40]`` twice, which left the trunk ``sg13g2_buf_4`` above the row gate driving 0.5 pF at 0.80 ns of slew. Two more ECO rounds with the rule of commit 7a0aa37, which sizes up every stage of the late register's clock path whose net reaches its loads with over 0.30 ns of slew, took that buffer up one size, left no late port register and passed sign-off's clocks and slack checks on that layout, with setup +0.357 ns and hold +0.063 ns (run part-power-3e).
+
+The partition of release 1.1 is 1,522.6 x 1,024.4 um, so the top is narrower and lower, and one of the top's TopMetal2 straps now grazes the end of ``u_part2``'s TopMetal1 VDD pins by 1.2 um, where the grid puts no via. ``scripts/supply_sources.tcl`` stopped on it. It now leaves such grazes out, which gives release 1.0's layout the same feed points as before, and the feed points were generated anew from the top's grid on make-clean-7's partition views (commit a389bf2).

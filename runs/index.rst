@@ -447,6 +447,36 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
      - --
      - --
      - --
+   * - part-power-3e
+     - track_partition
+     - make-clean-7's partition with two more ECO rounds of commit 7a0aa37
+     - sign-off ``--only clocks,slack`` passed
+     - +0.357
+     - 0.00
+     - +0.063 (fast)
+     - 0
+     - 0
+     - --
+   * - make-clean-7
+     - both
+     - fresh clone of a4ad574, ``make signoff``
+     - partition sign-off failed port skew by 0.011 ns, stopped in the top's tree stage
+     - +0.098 (partition)
+     - 0.00
+     - +0.063 (fast)
+     - 0
+     - 0
+     - --
+   * - make-clean-8
+     - both
+     - fresh clone of 7a0aa37, ``make signoff``
+     - stopped in the partition's placement (stale feed points)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records:
 

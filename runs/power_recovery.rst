@@ -8,18 +8,18 @@ Partition clock tree
 
 The release tree was built of ``sg13g2_buf_8`` throughout: 1,014 buffers for 3,273 registers, of which 631 leaves drove four to eight clock pins, 235 dummy loads and 34 delay buffers. Each ``sg13g2_buf_8`` cost about 9 uW at the clock rate, mostly its own internal power and input load. The tree alone was rebuilt from make-clean-5's placement in scratch sessions (part-tree runs, 2 to 4 threads), with the flow's tree stage and its repairs each time:
 
-==========================================================  ==============  ==============  ==================
-Tree (make-clean-5's placement)                             tree (mW, est)  total (mW, est)  setup after repair
-==========================================================  ==============  ==============  ==================
-release, ``sg13g2_buf_8`` (``buf_2`` to ``buf_8`` listed)   10.02           35.20           +1.296 ns
-``sg13g2_buf_2`` and ``buf_4`` listed                        6.75            31.70           +1.270 ns
-the same, 200 um register clusters                          6.64            31.53           +1.276 ns
-the same, no dummy loads                                    6.59            31.32           +1.270 ns
-the same, trunk buffers 150 um apart                        6.40            31.40           +1.234 ns
-no dummy loads and 150 um apart (committed)                 6.23            30.96           +1.234 ns
-the committed tree with ``sg13g2_buf_2`` leaves             5.85            30.52           +1.212 ns
-the committed tree with trunk buffers 250 um apart          5.90            30.61           +1.234 ns
-==========================================================  ==============  ==============  ==================
+=========================================================  ==============  ===============  ==================
+Tree (make-clean-5's placement)                            tree (mW, est)  total (mW, est)  setup after repair
+=========================================================  ==============  ===============  ==================
+release, ``sg13g2_buf_8`` (``buf_2`` to ``buf_8`` listed)  10.02           35.20            +1.296 ns
+``sg13g2_buf_2`` and ``buf_4`` listed                      6.75            31.70            +1.270 ns
+the same, 200 um register clusters                         6.64            31.53            +1.276 ns
+the same, no dummy loads                                   6.59            31.32            +1.270 ns
+the same, trunk buffers 150 um apart                       6.40            31.40            +1.234 ns
+no dummy loads and 150 um apart (committed)                6.23            30.96            +1.234 ns
+the committed tree with ``sg13g2_buf_2`` leaves            5.85            30.52            +1.212 ns
+the committed tree with trunk buffers 250 um apart         5.90            30.61            +1.234 ns
+=========================================================  ==============  ===============  ==================
 
 The tree builder takes the largest buffer of its list for every level, so leaving ``sg13g2_buf_8`` out of the list changed every cell. Leaves of ``sg13g2_buf_2`` left 914 clock pins over 0.15 ns at the slow corner, and buffers 250 um apart left four fanout misses on the trunk, so neither was kept. Three other ideas were read at the same stage and dropped: ``repair_timing -recover_power`` saved 0.19 mW and halved the setup slack, every ``sg13g2_sdfrbpq_2`` swapped to ``_1`` saved 0.08 mW (the clock pins of the two sizes load alike), and placement without gain buffering took the repair buffers from 2.68 to 0.07 mW but left +0.054 ns of setup after the tree, against +1.296 ns.
 
@@ -64,3 +64,49 @@ Run part-power-2 (commit b1eed31, 5 threads) rebuilt the partition with the accu
 ``row[40]`` ends scan chain 1 and drives ``scan_out[1]``, so it counts as a port register. It sits under the read path's row gate, whose branch runs through an ``sg13g2_buf_4`` driving 0.50 pF of trunk wire (0.80 ns of slew) and three levels below the gate. A trunk of ``sg13g2_buf_8`` over the small leaves (``-tree_buf``) took the tree's mean arrival from 2.70 to 2.36 ns and its latest register from 3.04 to 2.60 ns at the tree stage, but cost 1.0 mW by the estimate on part-power-2's own activity, which part-power-2's 30.37 mW could not carry. The ECO now counts a port register that arrives more than 0.40 ns after the port registers' mean at the slow corner, as the flow reads it with derates, as a miss and gives its leaf the next size. A sixth ECO round on part-power-2's layout took ``row[40]`` 0.06 ns earlier, and sign-off's clocks check then passed all ten items (run part-power-2e).
 
 A make signoff of commit cb4ec28 (make-clean-6) was stopped at the partition's first ECO round, which equalled part-power-2's to the picosecond at 12 threads, since its sign-off would have failed the same item.
+
+In the clean build make-clean-7 the same rule ran from the first ECO round, where the slew repair had already raised twelve clock buffers, and the leaf over ``row[40]`` went up twice. Sign-off still read 0.51053 ns against 0.5. The leaf was not the slow stage: the ``sg13g2_buf_4`` above the row gate drove 0.5 pF of trunk wire at 0.80 ns of slew, and its 0.59 ns and the 0.45 ns of the stage after it set the branch's lateness. The ECO now sizes up every stage of a late port register's clock path, through its gate, whose net reaches its loads with over 0.30 ns of slew, as well as the leaf. Two more ECO rounds of that rule on make-clean-7's partition (run part-power-3e) raised that buffer, left no late port register, and passed sign-off's clocks and slack checks with setup +0.357 ns (it was +0.098 ns) and hold +0.063 ns at the fast corner.
+
+==============================  ============  ============  ============  =============
+Partition                       make-clean-5  part-power-2  make-clean-7  part-power-3e
+==============================  ============  ============  ============  =============
+power (mW, sign-off)            36.68         30.37         30.38         --
+setup, slow (ns)                +0.386        +0.071        +0.098        +0.357
+hold, fast (ns)                 +0.064        +0.061        +0.063        +0.063
+port skew (ns, at most 0.5)     0.28          0.545         0.511         passed
+die (um2, goal 1,572,000)       1,571,400     1,559,680     1,559,680     1,559,680
+==============================  ============  ============  ============  =============
+
+Sign-off's power of make-clean-7 by group, against release 1.0 (the groups are those of ``scripts/power_breakdown.py``, summed):
+
+===================================  ============  ============
+Partition (mW)                       make-clean-5  make-clean-7
+===================================  ============  ============
+clock tree                           10.87         6.09
+flip-flops                           10.46         8.97
+history SRAMs                        9.14          9.14
+repair buffers                       3.10          3.08
+logic and other                      2.89          2.89
+clock gates                          0.14          0.14
+hold and delay cells                 0.06          0.07
+total                                36.68         30.38
+===================================  ============  ============
+
+===================================  ============  ============
+Top's own cells (mW)                 make-clean-5  top-power-4
+===================================  ============  ============
+repair and bus buffers               9.65          4.58
+clock trees                          8.17          7.40
+flip-flops                           6.33          4.80
+background SRAMs                     3.44          3.44
+logic and other                      1.06          1.10
+hold and delay cells                 0.35          0.34
+clock gates                          0.34          0.36
+total                                29.35         22.02
+===================================  ============  ============
+
+What was not run
+----------------
+
+The accumulator groups of four columns behind one gate each, which would keep most of the column gates' saving at 12 gates a partition, were started as a test build and stopped for want of time. Their die read 1,571,357 um2 at the floorplan, 643 um2 under the goal. Sign-off's power of the top has not been read on a top built around release 1.1's partition: the top's figure above is top-power-4's own cells, built around part-power-1's partition.
+

@@ -4,52 +4,60 @@ Moonsnail-TRG is the shift-and-add track trigger of a UV telescope's focal-surfa
 
 ![Top floorplan](doc/images/moonsnail_trg.png)
 
-The top of run make-clean-5: the four partitions in 2 x 2 with their history SRAMs, the west band with the two background SRAMs facing each other across their channel, the north margin and the east band, with standard cells shaded by unit. The partition alone is in doc/images/track_partition.png. Both pictures are drawn by `make pictures` from the run's final databases.
+The top of run make-clean-5 (release 1.0): the four partitions in 2 x 2 with their history SRAMs, the west band with the two background SRAMs facing each other across their channel, the north margin and the east band, with standard cells shaded by unit. The partition alone is in doc/images/track_partition.png. Both pictures are drawn by `make pictures` from the run's final databases.
 
-**Release 1.0: commit 857ec9b, built and signed off by run make-clean-5, one uninterrupted `make signoff` on a fresh clone of that commit with an empty build folder.** The sign-off command gave SIGNOFF PASS on `track_partition` (29 checks) and on `moonsnail_trg` (30 checks, DRC and LVS clean at both levels), and `signoff run --release` passed on both (30 and 31 checks, with the run's recorded figures judged). One own check stays open as a listed miss in signoff/pending: the spread of the top's clock arrivals (below). The release note (doc/release.rst) lists the hand-off, the figures and the misses. Figures below come from make-clean-5 unless a row names another run.
+**Release 1.0: commit 857ec9b, built and signed off by run make-clean-5,** one uninterrupted `make signoff` on a fresh clone of that commit with an empty build folder: SIGNOFF PASS on `track_partition` (29 checks) and `moonsnail_trg` (30 checks), and `signoff run --release` passed on both. It remains the signed-off release.
 
-| Target | Specification | Measured | Run |
+**Release 1.1, lower power at the same function: commit a389bf2.** It gates the partition's boundary registers with their strobes, loads each pixel of the top's threshold source once a row instead of shifting a chain through the long broadcast nets, builds the partition's clock tree of smaller cells, and sizes up the clock path of a late port register in the ECO (run record "Power recovery for release 1.1"). Its clean build, make-clean-9, one `make signoff` of a fresh clone, had not finished when this was written, so release 1.1 is not signed off yet. The release 1.1 column below gives the test builds named in it. The release note (doc/release.rst) lists the hand-off, the figures and the misses.
+
+| Target | Specification | Release 1.0 (make-clean-5) | Release 1.1 (test builds) |
 |---|---|---|---|
-| Trigger clock | 140 MHz (7.142 ns) at 1.08 V, 125 C, 5% OCV, hold also at 1.32 V, -40 C | partition setup +0.386 ns, hold +0.064 ns; top setup +0.112 ns, hold +0.060 ns (worst of both modes and three corners); flat across the hierarchy setup +0.112 ns, hold +0.060 ns | make-clean-5 |
-| Frame interval | at most 350 cycles | 320 cycles | bench `workload` |
-| Record latency | within 350 cycles of word 0 | 337 cycles | bench `workload` |
-| Cells | about 74,000 placed cells | 98,865 cells over all levels (sign-off's count); placed: 33,498 per partition and 18,785 in the top | make-clean-5 |
-| Partition outline | rectangle up to 1.5:1 at 52% | core 1,508.2 x 1,005.5 um (1.50:1), die 1,528.3 x 1,028.2 um (within its 1,572,000 um2 goal), 52.10% at the floorplan | make-clean-5 |
-| Top outline | about 2:1, channels at most 80 um | die 4,557.1 x 2,381.4 um (within its 10,860,000 um2 goal), core 1.92:1, channels 79.7 and 79.8 um | make-clean-5 |
-| Memory change | no 512x64 macro anywhere | `check_withdrawn` passes on every netlist and database | make-clean-5 |
-| Records vs reference model | cycle-identical | all bench runs pass on the RTL and on both levels' synthesized and routed netlists from random and all-ones starts | make-clean-5 sign-off |
-| Routing | signals on Metal1 to Metal5, no DRC | 0 router violations, DRC and LVS clean at both levels | make-clean-5 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top), on the real feed | partition 0.14%, top 0.79% (9.4 mV) | make-clean-5 |
-| clk_ro insertion | at most 2.7 ns, both stages balanced | 2.516 ns worst at the slow corner, stages 0.060 ns apart (`check-clk-ro`) | make-clean-5 |
-| Top clk_trg balance | registers within about 0.2 ns at the slow corner | `clk_trg` 0.206 ns (0.308 ns in make-clean-4), port registers within 0.070 ns of the mean; the farthest `clk_ring` port register 0.125 ns from its mean; listed miss | make-clean-5 |
-| Power | -- | partition 36.7 mW, top 176 mW with four partitions (workload activity) | make-clean-5 |
+| Trigger clock | 140 MHz (7.142 ns) at 1.08 V, 125 C, 5% OCV, hold also at 1.32 V, -40 C | partition setup +0.386 ns, hold +0.064 ns; top setup +0.112 ns, hold +0.060 ns; flat setup +0.112 ns, hold +0.060 ns | partition setup +0.357 ns, hold +0.063 ns (part-power-3e); top setup +0.102 ns, hold +0.060 ns (top-power-4) |
+| Power | partition at most 31.0 mW, top at most 150 mW (15% under release 1.0) | partition 36.68 mW, top 176.05 mW with four partitions | partition 30.38 mW (make-clean-7); the top's own cells 22.02 mW (top-power-4), so about 143.5 mW with four partitions of make-clean-7 (estimate from two runs) |
+| Frame interval | at most 350 cycles | 320 cycles | 320 cycles (bench `workload`) |
+| Record latency | within 350 cycles of word 0 | 337 cycles | 337 cycles (bench `workload`) |
+| Cells | about 74,000 placed cells | 98,865 over all levels; 33,498 per partition and 18,785 in the top | 32,950 per partition (part-power-2) |
+| Partition outline | rectangle up to 1.5:1 at 52% | die 1,528.3 x 1,028.2 um, 52.10% | core 1,502.4 x 1,001.7 um (1.50:1), die 1,522.6 x 1,024.4 um, 52.18% (make-clean-7), within the 1,572,000 um2 goal |
+| Top outline | about 2:1, channels at most 80 um | die 4,557.1 x 2,381.4 um, channels 79.7 and 79.8 um | die 4,545.6 x 2,373.8 um (1.92:1), channels 79.7 and 79.8 um (floorplan on make-clean-7's partition) |
+| Memory change | no 512x64 macro anywhere | `check_withdrawn` passes | unchanged memories |
+| Records vs reference model | cycle-identical | all bench runs pass on RTL and netlists | all bench runs pass on the RTL and on part-power-2's netlists |
+| Routing | signals on Metal1 to Metal5, no DRC | 0 router violations, DRC and LVS clean | DRC and LVS clean in part-power-2 and top-power-4 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.14%, top 0.79% | top 0.53% (top-power-4, on the feed points of release 1.0's outline) |
+| clk_ro insertion | at most 2.7 ns | 2.516 ns, stages 0.060 ns apart | not yet measured |
+| Top clk_trg balance | registers within about 0.2 ns at the slow corner | 0.206 ns, listed miss | not yet measured |
 
 ## What is closed and what is open
 
-Closed: specification, interface and register map (doc/, the register table checked against the RTL by `scripts/check_register_map.py`), design review table, reference model, RTL of both levels (frozen, below), self-checking testbench and the partition's port bench, constraints of the func and shift modes at both levels with `scan_en` timed in the shift mode, the flow from synthesis to GDS with a five-round ECO, the hand-off of both levels (`make views`) with the top's Liberty views written from the flat design and an SDC for each mode and corner that loads without the sign-off command, sign-off of both levels and the release bars from one clean build, and the project's own checks on the final layouts that pass (flat timing in both modes at both corners with `scan_en` to every scan enable pin, the Liberty views of both levels at all three corners, the hand-off SDCs against sign-off, clk_ro insertion and balance, TopMetal2 spacing, IR shares, feed points, scan shift through all 20 chains, four-state reset, floorplan targets, the withdrawn macro and the kit's antenna deck in its stricter form on the top's GDS), each with a failing case in `make check-bad`. The flow's timing equals sign-off's to the picosecond at every corner and mode of both levels (run record "Flow timing against sign-off").
+Closed: specification, interface and register map (doc/, the register table checked against the RTL by `scripts/check_register_map.py`), design review table, reference model, RTL of both levels (changed for release 1.1, below), self-checking testbench and the partition's port bench, constraints of the func and shift modes at both levels with `scan_en` timed in the shift mode, the flow from synthesis to GDS with a five-round ECO, the hand-off of both levels (`make views`) with the top's Liberty views written from the flat design and an SDC for each mode and corner that loads without the sign-off command, sign-off of both levels and the release bars from one clean build, and the project's own checks on the final layouts that pass (flat timing in both modes at both corners with `scan_en` to every scan enable pin, the Liberty views of both levels at all three corners, the hand-off SDCs against sign-off, clk_ro insertion and balance, TopMetal2 spacing, IR shares, feed points, scan shift through all 20 chains, four-state reset, floorplan targets, the withdrawn macro and the kit's antenna deck in its stricter form on the top's GDS), each with a failing case in `make check-bad`. The flow's timing equals sign-off's to the picosecond at every corner and mode of both levels (run record "Flow timing against sign-off").
 
-Open, as a listed miss: the spread of the top's own clock arrivals (`check-clock-spread`). `clk_trg` registers arrive over 0.206 ns at the slow corner against the project's bound of 0.200 ns, and the farthest `clk_ring` port register lies 0.125 ns before its clock's mean against 0.100 ns. The typical and fast corners pass. Three attempts at the tree and the ECO are recorded in the pending list and in run record "Top clock balance and partition latency" (0.231, 1.186 and 0.308 ns), and the floorplan of release 1.0 brought it to 0.206 ns. The tree balances on placement parasitics that misjudge long upper-layer runs by up to 0.5 ns, and the ECO's delay cells land where the legalizer finds room. `clk_ring` is built by the tree builder.
+Open, as a listed miss of release 1.0: the spread of the top's own clock arrivals (`check-clock-spread`). `clk_trg` registers arrive over 0.206 ns at the slow corner against the project's bound of 0.200 ns, and the farthest `clk_ring` port register lies 0.125 ns before its clock's mean against 0.100 ns. The typical and fast corners pass. Three attempts at the tree and the ECO are recorded in the pending list and in run record "Top clock balance and partition latency" (0.231, 1.186 and 0.308 ns), and the floorplan of release 1.0 brought it to 0.206 ns. The tree balances on placement parasitics that misjudge long upper-layer runs by up to 0.5 ns, and the ECO's delay cells land where the legalizer finds room. `clk_ring` is built by the tree builder.
+
+Open for release 1.1: its clean build and sign-off (make-clean-9), and with it the own checks on its layouts and the top's clock spread measured again. Two clean builds before it were stopped once their partition showed a fault: make-clean-7's partition missed sign-off's port skew by 0.011 ns (fixed in the ECO and checked on that layout, run part-power-3e), and make-clean-8 carried feed points of release 1.0's outline (run record "Power recovery for release 1.1" and "Clean builds of the closure").
 
 Known weaknesses:
 
-* Two control mutants survive in the top's sample and were argued, not proved, to change no output of the top: `u_part0.u_sequencer.active` stuck at 1 in the logic of `read_valid` (read_sequencer.sv line 194) adds only valids with idle tags, and `u_part2.u_read_path.access_valid` stuck at 1 (read_path.sv line 35) shows only after a partition reset of one or two edges, which the top does not give within the trigger reset's minimum length. Sign-off's proof decided neither (run record "Mutant survivors"). The partition's three survivors (write-valid reset, accumulate load, bit 11 of a lane's group excess) are caught by the partition's own port bench, which counts for coverage and mutants but not at a release.
+* Two control mutants survive in the top's sample and were argued, not proved, to change no output of the top: `u_part0.u_sequencer.active` stuck at 1 in the logic of `read_valid` (read_sequencer.sv line 194) adds only valids with idle tags, and `u_part2.u_read_path.access_valid` stuck at 1 (read_path.sv line 35) shows only after a partition reset of one or two edges, which the top does not give within the trigger reset's minimum length. Sign-off's proof decided neither (run record "Mutant survivors"). The partition's draw of the release 1.1 RTL left no survivor (bench runs of commit b1eed31).
 * The source SDCs take their port-budget reference from the sign-off command's `/opt/signoff/sdc.tcl`. The hand-off SDCs have it resolved, one file for each mode and corner, and each holds only with that corner's Liberty and SPEF of the same layout.
 * The top's Liberty views and `check-views` load the flat design with the same script and the same joining of the two levels' SPEF, so an error in the joining would not show in the check.
 * Sign-off reports no worst slack of the input paths alone, so `check-handoff-sdc` catches a wrong input budget only where an input path is the worst of its mode and corner.
 * The top's flow reads placement parasitics that read long clock runs on the upper layers as slower than they are, so the top's clock tree is balanced again by the ECO on the extracted layout, whose delay cells land where the legalizer finds room.
 * Scan capture is not simulated and no test pattern generation has been run; the scan shift script covers the chains, and capture paths are timed at the shift rate.
-* Sign-off does not see antennas across a hardened block's edge, so `check-antenna-strict` runs the kit's deck in its stricter form on the top's GDS (limit 200, up to 220 may stand). Run antenna-strict-2 found no net at 200 or more on make-clean-5's layout, and the same deck with its limit lowered to 150 put the highest at 199.7 (make-clean-4 had one net at 201.8, run record "Antennas at the partition edge"). The check came after make-clean-5 and was run on its GDS alone, not within its `make signoff`.
+* Sign-off does not see antennas across a hardened block's edge, so `check-antenna-strict` runs the kit's deck in its stricter form on the top's GDS (limit 200, up to 220 may stand). Run antenna-strict-2 found no net at 200 or more on make-clean-5's layout, and the same deck with its limit lowered to 150 put the highest at 199.7 (make-clean-4 had one net at 201.8, run record "Antennas at the partition edge"). The check is part of `make signoff` from release 1.1 on.
 * The design's assertions are held off by the bench until its first reset, and the frame-number wrap is tested by a bench run of about 60 s outside the twelve sign-off runs.
 * OpenSTA counts antenna diodes as loads, so the flow's own reports show fanout misses in the partition that sign-off does not count.
+* The partition's clock tree of `sg13g2_buf_2` and `sg13g2_buf_4` reaches its registers later than release 1.0's (3.21 ns against 2.10 ns of clock tree path in the slow view of make-clean-7), so the top's own registers wait behind a longer chain of delay cells. A trunk of `sg13g2_buf_8` would take about 0.34 ns off the mean for about 1.0 mW (estimate, run record "Power recovery for release 1.1").
+* Power figures of the top count each partition with the power of `u_part0`'s activity (vertical rate 0), which reads more rows than the other three partitions, so the top's figure is high by what the others mask.
 
-## RTL freeze
+## RTL changes after the freeze
 
-The RTL is frozen as of commit e80b002 (three lanes, 12 hypotheses); nothing under rtl/ has changed since. Measured outlines at the freeze, which the sign-off limits hold as goals on the die area:
+The RTL was frozen at commit e80b002 (three lanes, 12 hypotheses), which set the outline goals on the die area. Release 1.1 changes it for power only, with the bench, coverage and mutant bars kept and the changes reviewed (Moonsnail-TRG design review, section Power changes of release 1.1): the partition's `fw_`, `rd_`, `thr_` and `cfg_` boundary groups load only with their strobes, and the top's threshold source register loads each pixel once a row. What is seen at every port is unchanged, and the records stay cycle-identical to the reference model.
 
 | Level | Core (um) | Die (um) | Aspect | Utilization |
 |---|---|---|---|---|
-| track_partition | 1,508.2 x 1,005.5 | 1,528.3 x 1,028.2 | 1.50 (core) | 52.10% at the floorplan |
-| moonsnail_trg | 4,537.0 x 2,358.7 | 4,557.1 x 2,381.4 | 1.92 (core) | -- |
+| track_partition, release 1.0 | 1,508.2 x 1,005.5 | 1,528.3 x 1,028.2 | 1.50 (core) | 52.10% at the floorplan |
+| track_partition, release 1.1 | 1,502.4 x 1,001.7 | 1,522.6 x 1,024.4 | 1.50 (core) | 52.18% at the floorplan |
+| moonsnail_trg, release 1.0 | 4,537.0 x 2,358.7 | 4,557.1 x 2,381.4 | 1.92 (core) | -- |
+| moonsnail_trg, release 1.1 | 4,525.4 x 2,351.2 | 4,545.6 x 2,373.8 | 1.92 (core) | -- |
 
 ## Using the repository
 
@@ -63,5 +71,6 @@ Tools needed: Yosys (with read_slang), OpenROAD and OpenSTA, Verilator, Icarus V
 | `make signoff` | every level from a clean build to GDS with the ECO, the views, the sign-off command at both levels (recording its figures in runs/signoff.csv), the project's own checks and the layout pictures; it ends open when the only own checks that fail are listed in signoff/pending |
 | `make check-all`, `make check-bad` | the project's own checks on the final layouts, and each of them on its bad inputs from tests/cases |
 | `tb/run.sh all`, `tb/run.sh partition` | the twelve bench runs on the RTL, and the partition's own port bench |
+| `scripts/power_breakdown.py`, `scripts/power_estimate.tcl` | sign-off's power of a level grouped by unit, cell role, clock gate and register group; an estimate at the typical corner before routing, for judging a flow change |
 
 `build/` holds every result and is not committed. Documents: the specification (doc/plan.rst), the interface and register map (doc/interface.rst), the integration notes (doc/integration.rst), the design review (doc/design_review.rst), the release note (doc/release.rst), and the run records (runs/), with report excerpts in runs/excerpts/.
