@@ -93,6 +93,13 @@ top VSS, 4.8 um       1.0%   --                 0.81% (9.75 mV)        make-clea
 
 Fed at its strap ends with 2.2 um TopMetal2 straps, the top missed its share. The worst point was the middle of ``u_part0``, and most of its 15.9 mV lay along the straps between the core's edges and the partitions (run record "Static IR drop on the real feed"). The straps are now 4.8 um wide, still below the width at which the spacing rule applies, and the top reads 0.81% on the real feed, so the two levels' worst drops add up to 0.95% of the 3% per rail. The remaining 2.05% is left for the chip's grid up to the strap ends.
 
+Power
+-----
+
+Sign-off reads each level's power at the typical corner with the bench's workload activity, and counts each partition at the top with its own run's power. Release 1.1 draws 30.38 mW in a partition (run make-clean-7) and 22.02 mW in the top's own cells (run top-power-4), against 36.68 and 29.35 mW in release 1.0. About a third of a partition's power is the history SRAMs' reads, which follow the frame schedule, and a third the lanes' registers and their clock trees, which run on the 288 read cycles of a frame. The partition's workload activity is ``u_part0``'s, whose vertical rate of 0 masks no row once the history is full, so the three other partitions draw somewhat less than the figure.
+
+The partition samples the address and data bits of its ``fw_``, ``rd_``, ``thr_`` and ``cfg_`` inputs only on an edge where the group's strobe is high, and the top's pipes change them only then, so the buses between the levels toggle only when they carry a transfer.
+
 Clocks and resets
 -----------------
 
@@ -215,7 +222,7 @@ Known weaknesses
 * The top's flow reads placement parasitics that miss the detours round the background SRAMs and read the long clock runs on the upper layers as slower than they are. The top's clock tree is therefore balanced again by the ECO on the extracted layout, whose delay cells land where the legalizer finds room.
 * Two control mutants survive in the top's sample and were argued, not proved, to change no output of the top (run record "Mutant survivors"). The partition's survivors are caught by the partition's own port bench, which counts for coverage and mutants but not at a release.
 * OpenSTA counts antenna diodes as loads, so the flow's own reports show fanout misses in the partition that sign-off does not count.
-* Two nets of the top reach an antenna ratio of 200.8 and 200.1 in the kit's deck in its stricter form (limit 200, 220 allowed to stand); sign-off's antenna check does not see nets across a hardened block's edge (run record "Antennas at the partition edge").
+* Sign-off's antenna check does not see nets across a hardened block's edge, so ``make check-antenna-strict`` runs the kit's deck in its stricter form on the top's GDS (limit 200, up to 220 allowed to stand). Release 1.0's layout had no net at 200 or more (run antenna-strict-2, run record "Antennas at the partition edge").
 
 The following was not checked:
 
