@@ -8,21 +8,21 @@ The top of run make-clean-5 (release 1.0): the four partitions in 2 x 2 with the
 
 **Release 1.0: commit 857ec9b, built and signed off by run make-clean-5,** one uninterrupted `make signoff` on a fresh clone of that commit with an empty build folder: SIGNOFF PASS on `track_partition` (29 checks) and `moonsnail_trg` (30 checks), and `signoff run --release` passed on both. It remains the signed-off release.
 
-**Release 1.1, lower power at the same function: commit a389bf2.** It gates the partition's boundary registers with their strobes, loads each pixel of the top's threshold source once a row instead of shifting a chain through the long broadcast nets, builds the partition's clock tree of smaller cells, and sizes up the clock path of a late port register in the ECO (run record "Power recovery for release 1.1"). Its clean build, make-clean-9, one `make signoff` of a fresh clone, had not finished when this was written, so release 1.1 is not signed off yet. The release 1.1 column below gives the test builds named in it. The release note (doc/release.rst) lists the hand-off, the figures and the misses.
+**Release 1.1, lower power at the same function: commit a389bf2.** It gates the partition's boundary registers with their strobes, loads each pixel of the top's threshold source once a row instead of shifting a chain through the long broadcast nets, builds the partition's clock tree of smaller cells, and sizes up the clock path of a late port register in the ECO (run record "Power recovery for release 1.1"). Its clean build, make-clean-9, one `make signoff` of a fresh clone at 12 threads, gave SIGNOFF PASS on `track_partition` (29 checks, the power goal among them); the top's part of it had not finished when this was written, so release 1.1 is not signed off yet. The release 1.1 column below names the run of each figure. The release note (doc/release.rst) lists the hand-off, the figures and the misses.
 
-| Target | Specification | Release 1.0 (make-clean-5) | Release 1.1 (test builds) |
+| Target | Specification | Release 1.0 (make-clean-5) | Release 1.1 |
 |---|---|---|---|
-| Trigger clock | 140 MHz (7.142 ns) at 1.08 V, 125 C, 5% OCV, hold also at 1.32 V, -40 C | partition setup +0.386 ns, hold +0.064 ns; top setup +0.112 ns, hold +0.060 ns; flat setup +0.112 ns, hold +0.060 ns | partition setup +0.357 ns, hold +0.063 ns (part-power-3e); top setup +0.102 ns, hold +0.060 ns (top-power-4) |
-| Power | partition at most 31.0 mW, top at most 150 mW (15% under release 1.0) | partition 36.68 mW, top 176.05 mW with four partitions | partition 30.38 mW (make-clean-7); the top's own cells 22.02 mW (top-power-4), so about 143.5 mW with four partitions of make-clean-7 (estimate from two runs) |
+| Trigger clock | 140 MHz (7.142 ns) at 1.08 V, 125 C, 5% OCV, hold also at 1.32 V, -40 C | partition setup +0.386 ns, hold +0.064 ns; top setup +0.112 ns, hold +0.060 ns; flat setup +0.112 ns, hold +0.060 ns | partition setup +0.356 ns, hold +0.060 ns (make-clean-9); top setup +0.102 ns, hold +0.060 ns (test build top-power-4) |
+| Power | partition at most 31.0 mW, top at most 150 mW (15% under release 1.0) | partition 36.68 mW, top 176.05 mW with four partitions | partition 30.39 mW (make-clean-9); the top's own cells 22.02 mW (test build top-power-4), so about 143.6 mW with four partitions of make-clean-9 (estimate from two runs) |
 | Frame interval | at most 350 cycles | 320 cycles | 320 cycles (bench `workload`) |
 | Record latency | within 350 cycles of word 0 | 337 cycles | 337 cycles (bench `workload`) |
-| Cells | about 74,000 placed cells | 98,865 over all levels; 33,498 per partition and 18,785 in the top | 32,950 per partition (part-power-2) |
-| Partition outline | rectangle up to 1.5:1 at 52% | die 1,528.3 x 1,028.2 um, 52.10% | core 1,502.4 x 1,001.7 um (1.50:1), die 1,522.6 x 1,024.4 um, 52.18% (make-clean-7), within the 1,572,000 um2 goal |
+| Cells | about 74,000 placed cells | 98,865 over all levels; 33,498 per partition and 18,785 in the top | 32,927 per partition (make-clean-9) |
+| Partition outline | rectangle up to 1.5:1 at 52% | die 1,528.3 x 1,028.2 um, 52.10% | core 1,502.4 x 1,001.7 um (1.50:1), die 1,522.6 x 1,024.4 um, 52.18% (make-clean-9), within the 1,572,000 um2 goal |
 | Top outline | about 2:1, channels at most 80 um | die 4,557.1 x 2,381.4 um, channels 79.7 and 79.8 um | die 4,545.6 x 2,373.8 um (1.92:1), channels 79.7 and 79.8 um (floorplan on make-clean-7's partition) |
 | Memory change | no 512x64 macro anywhere | `check_withdrawn` passes | unchanged memories |
-| Records vs reference model | cycle-identical | all bench runs pass on RTL and netlists | all bench runs pass on the RTL and on part-power-2's netlists |
-| Routing | signals on Metal1 to Metal5, no DRC | 0 router violations, DRC and LVS clean | DRC and LVS clean in part-power-2 and top-power-4 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.14%, top 0.79% | top 0.53% (top-power-4, on the feed points of release 1.0's outline) |
+| Records vs reference model | cycle-identical | all bench runs pass on RTL and netlists | all bench runs pass on the RTL and on the partition's netlists (make-clean-9) |
+| Routing | signals on Metal1 to Metal5, no DRC | 0 router violations, DRC and LVS clean | DRC and LVS clean in the partition (make-clean-9) and in test build top-power-4 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.14%, top 0.79% | partition 0.115% (make-clean-9); top 0.53% (test build top-power-4, feed points of release 1.0's outline) |
 | clk_ro insertion | at most 2.7 ns | 2.516 ns, stages 0.060 ns apart | not yet measured |
 | Top clk_trg balance | registers within about 0.2 ns at the slow corner | 0.206 ns, listed miss | not yet measured |
 
