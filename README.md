@@ -8,7 +8,7 @@ The top of run make-clean-5 (release 1.0): the four partitions in 2 x 2 with the
 
 **Release 1.0: commit 857ec9b, built and signed off by run make-clean-5,** one uninterrupted `make signoff` on a fresh clone of that commit with an empty build folder: SIGNOFF PASS on `track_partition` (29 checks) and `moonsnail_trg` (30 checks), and `signoff run --release` passed on both. It remains the signed-off release.
 
-**Release 1.1, lower power at the same function: commit a389bf2.** It gates the partition's boundary registers with their strobes, loads each pixel of the top's threshold source once a row instead of shifting a chain through the long broadcast nets, builds the partition's clock tree of smaller cells, and sizes up the clock path of a late port register in the ECO (run record "Power recovery for release 1.1"). Its clean build, make-clean-9, one `make signoff` of a fresh clone at 12 threads, gave SIGNOFF PASS on `track_partition` (29 checks, the power goal among them); the top's part of it had not finished when this was written, so release 1.1 is not signed off yet. The release 1.1 column below names the run of each figure. The release note (doc/release.rst) lists the hand-off, the figures and the misses.
+**Release 1.1, lower power at the same function: commit a389bf2.** It gates the partition's boundary registers with their strobes, loads each pixel of the top's threshold source once a row instead of shifting a chain through the long broadcast nets, builds the partition's clock tree of smaller cells, and sizes up the clock path of a late port register in the ECO (run record "Power recovery for release 1.1"). Its clean build, make-clean-9, one `make signoff` of a fresh clone at 12 threads, gave SIGNOFF PASS on `track_partition` (29 checks, the power goal among them), but its top missed setup by 0.60 ns on three endpoints after the ECO (below), so release 1.1 is not signed off. Release 1.0 stays the signed-off release. The release 1.1 column below names the run of each figure. The release note (doc/release.rst) lists the hand-off, the figures and the misses.
 
 | Target | Specification | Release 1.0 (make-clean-5) | Release 1.1 |
 |---|---|---|---|
@@ -32,7 +32,7 @@ Closed: specification, interface and register map (doc/, the register table chec
 
 Open, as a listed miss of release 1.0: the spread of the top's own clock arrivals (`check-clock-spread`). `clk_trg` registers arrive over 0.206 ns at the slow corner against the project's bound of 0.200 ns, and the farthest `clk_ring` port register lies 0.125 ns before its clock's mean against 0.100 ns. The typical and fast corners pass. Three attempts at the tree and the ECO are recorded in the pending list and in run record "Top clock balance and partition latency" (0.231, 1.186 and 0.308 ns), and the floorplan of release 1.0 brought it to 0.206 ns. The tree balances on placement parasitics that misjudge long upper-layer runs by up to 0.5 ns, and the ECO's delay cells land where the legalizer finds room. `clk_ring` is built by the tree builder.
 
-Open for release 1.1: its clean build and sign-off (make-clean-9), and with it the own checks on its layouts and the top's clock spread measured again. Two clean builds before it were stopped once their partition showed a fault: make-clean-7's partition missed sign-off's port skew by 0.011 ns (fixed in the ECO and checked on that layout, run part-power-3e), and make-clean-8 carried feed points of release 1.0's outline (run record "Power recovery for release 1.1" and "Clean builds of the closure").
+Open for release 1.1: the top's setup. In make-clean-9 the ECO left -0.60 ns at the slow corner on `u_background.u_right.ram_write_data[48]` and -0.17 and -0.02 ns on two more of its bits. The path from `u_background.row_fresh_reg` runs through a chain of 28 `rebuffer` cells (3.1 ns) that the timing repair at global routing strung on one net, and the top's flow keeps such chains because removing them stopped OpenROAD there (top-place-5). The test build top-power-4, with the same top flow on an earlier partition, closed at +0.102 ns. The next step is to take such chains out at the top too, by a means that does not crash, and to build the release again; the own checks on make-clean-9's layouts and the top's clock spread are read in that build. Two clean builds before it were stopped once their partition showed a fault: make-clean-7's partition missed sign-off's port skew by 0.011 ns (fixed in the ECO and checked on that layout, run part-power-3e), and make-clean-8 carried feed points of release 1.0's outline (run record "Power recovery for release 1.1" and "Clean builds of the closure").
 
 Known weaknesses:
 
