@@ -68,7 +68,7 @@ The release is rebuilt from the repository alone with ``make signoff`` in a clea
 Release 1.1
 -----------
 
-Release 1.1 lowers the block's power at the same function, clocks and sign-off. It is commit a389bf2. Its clean build, make-clean-9, had not finished when this section was written, so it is not signed off yet, and the figures below come from the test builds named with them (run record "Power recovery for release 1.1").
+Release 1.1 lowers the block's power at the same function, clocks and sign-off. It is commit a389bf2. Its clean build, make-clean-9 (one ``make signoff`` of a fresh clone at 12 threads), gave SIGNOFF PASS on ``track_partition`` (29 checks, its power goal among them), but the top missed setup at the slow corner by 0.60 ns on three bits of the background unit's write data after the ECO, behind a chain of 28 ``rebuffer`` cells that the repair at global routing left (signoff/pending). Release 1.1 is therefore not signed off, and release 1.0 stays the signed-off release. The figures below name their runs (run record "Power recovery for release 1.1").
 
 Changes
 ~~~~~~~
@@ -94,9 +94,9 @@ Power
 ==============================  ====================  ===================================
 Level                           release 1.0           release 1.1 (test builds)
 ==============================  ====================  ===================================
-``track_partition``             36.68 mW              30.38 mW (make-clean-7), goal 31.0
+``track_partition``             36.68 mW              30.39 mW (make-clean-9), goal 31.0
 ``moonsnail_trg``, own cells    29.35 mW              22.02 mW (top-power-4)
-``moonsnail_trg`` with four     176.05 mW             about 143.5 mW (estimate from the two
+``moonsnail_trg`` with four     176.05 mW             about 143.6 mW (estimate from the two
 partitions                                            runs above), goal 150
 ==============================  ====================  ===================================
 

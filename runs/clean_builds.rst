@@ -129,7 +129,7 @@ Run           Commit    Outcome
 make-clean-6  cb4ec28   stopped at the partition's first ECO round, which equalled part-power-2, whose sign-off failed port skew
 make-clean-7  a4ad574   partition through sign-off, which failed port skew by 0.011 ns (below); stopped in the top's tree stage
 make-clean-8  7a0aa37   stopped in the partition's placement: the committed feed points no longer matched the top's grid
-make-clean-9  a389bf2   the release 1.1 build
+make-clean-9  a389bf2   partition SIGNOFF PASS (29 checks); the top missed setup by 0.60 ns after the ECO
 ============  ========  ===============================================================================================
 
 make-clean-7's partition passed every other check of sign-off that had finished (power 30.38 mW, slack, electrical, DRC, LVS, IR, gatesim, mutants):
@@ -141,3 +141,19 @@ make-clean-7's partition passed every other check of sign-off that had finished 
 Its ECO had sized up the leaf over ``row[40]`` twice, which left the trunk ``sg13g2_buf_4`` above the row gate driving 0.5 pF at 0.80 ns of slew. Two more ECO rounds with the rule of commit 7a0aa37, which sizes up every stage of the late register's clock path whose net reaches its loads with over 0.30 ns of slew, took that buffer up one size, left no late port register and passed sign-off's clocks and slack checks on that layout, with setup +0.357 ns and hold +0.063 ns (run part-power-3e).
 
 The partition of release 1.1 is 1,522.6 x 1,024.4 um, so the top is narrower and lower, and one of the top's TopMetal2 straps now grazes the end of ``u_part2``'s TopMetal1 VDD pins by 1.2 um, where the grid puts no via. ``scripts/supply_sources.tcl`` stopped on it. It now leaves such grazes out, which gives release 1.0's layout the same feed points as before, and the feed points were generated anew from the top's grid on make-clean-7's partition views (commit a389bf2).
+
+make-clean-9 ran ``make signoff`` on a fresh clone of a389bf2 from 01:25 UTC at 12 threads. Its partition equalled make-clean-7's up to the first ECO round, where the new rule sized up two buffers above ``row[40]``, and the rounds ended at setup +0.356 ns and fast-corner hold +0.060 ns. Sign-off passed all 29 checks of the partition, the power goal among them:
+
+::
+
+    figures: ... power_mw=30.393 ... setup_slack_ns=0.356026 hold_slack_ns=0.060253 ...
+    SIGNOFF PASS track_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The top's global routing ended at -0.244 ns after repair, and its ECO rounds at -0.596 ns:
+
+::
+
+    round 1 slow  setup wns  -0.624 tns    -0.833  hold wns   0.117   extracted, 565 misses
+    round 4 slow  setup wns  -0.596 tns    -0.783  hold wns   0.182   extracted, 29 misses
+
+The worst path runs from ``u_background.row_fresh_reg`` to ``u_background.u_right.ram_write_data[48]_reg`` through 28 ``rebuffer`` cells in a row (3.1 ns), with its capture clock 0.43 ns ahead of its launch. The repair at global routing strung them, and the top's flow keeps such chains, since ``remove_buffers`` stopped OpenROAD in the top's global routing (top-place-5). The ECO repairs by sizes only and cannot undo a chain.

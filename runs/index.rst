@@ -477,6 +477,16 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
      - --
      - --
      - --
+   * - make-clean-9
+     - both
+     - fresh clone of a389bf2, ``make signoff``
+     - partition SIGNOFF PASS; top ECO ended with a setup miss
+     - +0.356 (partition), -0.596 (top, ECO)
+     - 0.00, -0.783
+     - +0.060, +0.060 (fast)
+     - 0
+     - 0
+     - 503,237 (partition)
 
 Records:
 
