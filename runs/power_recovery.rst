@@ -105,6 +105,11 @@ clock gates                          0.34          0.36
 total                                29.35         22.02
 ===================================  ============  ============
 
+The release build
+-----------------
+
+The clean build make-clean-9 of commit a389bf2 repeated make-clean-7's partition up to the first ECO round, where the late port register rule sized up two buffers above ``row[40]``. The partition passed sign-off (29 checks) at 30.39 mW, with setup +0.356 ns, hold +0.060 ns at the fast corner, port skew 0.479 ns and 111 ps of clock-pin slew at the typical corner. The top missed setup by 0.60 ns after its ECO, behind a chain of 28 ``rebuffer`` cells from the repair at global routing (run record "Clean builds of the closure"), so release 1.1 is not signed off.
+
 What was not run
 ----------------
 
