@@ -96,7 +96,7 @@ Fed at its strap ends with 2.2 um TopMetal2 straps, the top missed its share. Th
 Power
 -----
 
-Sign-off reads each level's power at the typical corner with the bench's workload activity, and counts each partition at the top with its own run's power. Release 1.1 draws 30.39 mW in a partition (run make-clean-9) and 22.02 mW in the top's own cells (test build top-power-4), against 36.68 and 29.35 mW in release 1.0. About a third of a partition's power is the history SRAMs' reads, which follow the frame schedule, and a third the lanes' registers and their clock trees, which run on the 288 read cycles of a frame. The partition's workload activity is ``u_part0``'s, whose vertical rate of 0 masks no row once the history is full, so the three other partitions draw somewhat less than the figure.
+Sign-off reads each level's power at the typical corner with the bench's workload activity, and counts each partition at the top with its own run's power. Release 1.1 draws 30.39 mW in a partition and 23.13 mW in the top's own cells, 144.70 mW with its four partitions (run make-clean-9), against 36.68, 29.35 and 176.05 mW in release 1.0. About a third of a partition's power is the history SRAMs' reads, which follow the frame schedule, and a third the lanes' registers and their clock trees, which run on the 288 read cycles of a frame. The partition's workload activity is ``u_part0``'s, whose vertical rate of 0 masks no row once the history is full, so the three other partitions draw somewhat less than the figure.
 
 The partition samples the address and data bits of its ``fw_``, ``rd_``, ``thr_`` and ``cfg_`` inputs only on an edge where the group's strobe is high, and the top's pipes change them only then, so the buses between the levels toggle only when they carry a transfer.
 

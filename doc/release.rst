@@ -95,9 +95,9 @@ Power
 Level                           release 1.0           release 1.1 (test builds)
 ==============================  ====================  ===================================
 ``track_partition``             36.68 mW              30.39 mW (make-clean-9), goal 31.0
-``moonsnail_trg``, own cells    29.35 mW              22.02 mW (top-power-4)
-``moonsnail_trg`` with four     176.05 mW             about 143.6 mW (estimate from the two
-partitions                                            runs above), goal 150
+``moonsnail_trg``, own cells    29.35 mW              23.13 mW (make-clean-9)
+``moonsnail_trg`` with four     176.05 mW             144.70 mW (make-clean-9), goal 150
+partitions
 ==============================  ====================  ===================================
 
 Rebuilding release 1.0

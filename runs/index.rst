@@ -487,6 +487,16 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
      - 0
      - 0
      - 503,237 (partition)
+   * - top-chain-1
+     - moonsnail_trg
+     - make-clean-9's top tree stage, global routing with rebuffer chains taken out
+     - stopped by signal 11 in the repair
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records:
 

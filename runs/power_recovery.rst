@@ -108,10 +108,25 @@ total                                29.35         22.02
 The release build
 -----------------
 
-The clean build make-clean-9 of commit a389bf2 repeated make-clean-7's partition up to the first ECO round, where the late port register rule sized up two buffers above ``row[40]``. The partition passed sign-off (29 checks) at 30.39 mW, with setup +0.356 ns, hold +0.060 ns at the fast corner, port skew 0.479 ns and 111 ps of clock-pin slew at the typical corner. The top missed setup by 0.60 ns after its ECO, behind a chain of 28 ``rebuffer`` cells from the repair at global routing (run record "Clean builds of the closure"), so release 1.1 is not signed off.
+The clean build make-clean-9 of commit a389bf2 repeated make-clean-7's partition up to the first ECO round, where the late port register rule sized up two buffers above ``row[40]``. The partition passed sign-off (29 checks) at 30.39 mW, with setup +0.356 ns, hold +0.060 ns at the fast corner, port skew 0.479 ns and 111 ps of clock-pin slew at the typical corner. The top missed setup by 0.60 ns after its ECO, behind a chain of 28 ``rebuffer`` cells from the repair at global routing (run record "Clean builds of the closure"), so release 1.1 is not signed off. Sign-off's power check of make-clean-9's top read 144.70 mW with the four partitions, of which 23.13 mW in the top's own cells:
+
+===================================  ============  ============
+Top's own cells (mW)                 make-clean-5  make-clean-9
+===================================  ============  ============
+repair and bus buffers               9.65          4.85
+clock trees                          8.17          8.25
+flip-flops                           6.33          4.76
+background SRAMs                     3.44          3.44
+logic and other                      1.06          1.07
+hold and delay cells                 0.35          0.40
+clock gates                          0.34          0.37
+total                                29.35         23.13
+===================================  ============  ============
+
+The top's clock trees draw a little more than in release 1.0, since its own registers wait behind a longer chain of delay cells for the partition's later tree. A global routing of make-clean-9's top with the chains taken out (``grt_remove_chains`` on) stopped OpenROAD with signal 11 in the repair, as in top-place-5 (run top-chain-1).
 
 What was not run
 ----------------
 
-The accumulator groups of four columns behind one gate each, which would keep most of the column gates' saving at 12 gates a partition, were started as a test build and stopped for want of time. Their die read 1,571,357 um2 at the floorplan, 643 um2 under the goal. Sign-off's power of the top has not been read on a top built around release 1.1's partition: the top's figure above is top-power-4's own cells, built around part-power-1's partition.
+The accumulator groups of four columns behind one gate each, which would keep most of the column gates' saving at 12 gates a partition, were started as a test build and stopped for want of time. Their die read 1,571,357 um2 at the floorplan, 643 um2 under the goal. 
 

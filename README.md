@@ -12,8 +12,8 @@ The top of run make-clean-5 (release 1.0): the four partitions in 2 x 2 with the
 
 | Target | Specification | Release 1.0 (make-clean-5) | Release 1.1 |
 |---|---|---|---|
-| Trigger clock | 140 MHz (7.142 ns) at 1.08 V, 125 C, 5% OCV, hold also at 1.32 V, -40 C | partition setup +0.386 ns, hold +0.064 ns; top setup +0.112 ns, hold +0.060 ns; flat setup +0.112 ns, hold +0.060 ns | partition setup +0.356 ns, hold +0.060 ns (make-clean-9); top setup +0.102 ns, hold +0.060 ns (test build top-power-4) |
-| Power | partition at most 31.0 mW, top at most 150 mW (15% under release 1.0) | partition 36.68 mW, top 176.05 mW with four partitions | partition 30.39 mW (make-clean-9); the top's own cells 22.02 mW (test build top-power-4), so about 143.6 mW with four partitions of make-clean-9 (estimate from two runs) |
+| Trigger clock | 140 MHz (7.142 ns) at 1.08 V, 125 C, 5% OCV, hold also at 1.32 V, -40 C | partition setup +0.386 ns, hold +0.064 ns; top setup +0.112 ns, hold +0.060 ns; flat setup +0.112 ns, hold +0.060 ns | partition setup +0.356 ns, hold +0.060 ns (make-clean-9); top setup -0.596 ns after the ECO (make-clean-9, listed in signoff/pending), +0.102 ns in test build top-power-4 on an earlier partition |
+| Power | partition at most 31.0 mW, top at most 150 mW (15% under release 1.0) | partition 36.68 mW, top 176.05 mW with four partitions | partition 30.39 mW, top 144.70 mW with four partitions, of which its own cells 23.13 mW (make-clean-9) |
 | Frame interval | at most 350 cycles | 320 cycles | 320 cycles (bench `workload`) |
 | Record latency | within 350 cycles of word 0 | 337 cycles | 337 cycles (bench `workload`) |
 | Cells | about 74,000 placed cells | 98,865 over all levels; 33,498 per partition and 18,785 in the top | 32,927 per partition (make-clean-9) |
