@@ -91,6 +91,68 @@ hook eco edit
 source flow/clock_fanout.tcl
 source flow/macro_inputs.tcl
 
+# A level that keeps the repair's rebuffer chains at global routing, since
+# removing them there stopped OpenROAD, has them cut out here in the
+# database: the loads of a chain of four or more go back to its input net.
+# 28 of them in a row left 3.1 ns on a path of make-clean-9's top.
+if {!$grt_remove_chains} {
+  set block [ord::get_db_block]
+  set chains {}
+  foreach inst [$block getInsts] {
+    set input [$inst findITerm A]
+    if {![string match rebuffer* [$inst getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+      continue
+    }
+    set chain [list $inst]
+    set current $inst
+    while {1} {
+      set loads {}
+      foreach iterm [[[$current findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      set next [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+      if {$next eq "NULL" || ![string match rebuffer* [$next getName]]} {
+        break
+      }
+      lappend chain $next
+      set current $next
+    }
+    if {[llength $chain] >= 4} {
+      lappend chains $chain
+    }
+  }
+  set cut 0
+  foreach chain $chains {
+    set input_net [[[lindex $chain 0] findITerm A] getNet]
+    set output_net [[[lindex $chain end] findITerm X] getNet]
+    if {[llength [$output_net getBTerms]]} {
+      continue
+    }
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    set nets {}
+    foreach inst $chain {
+      lappend nets [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+    }
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+    incr cut [llength $chain]
+  }
+  utl::info FLW 88 "[llength $chains] rebuffer chains of four or more cut out, $cut cells"
+}
+
 # sizes only, since buffers placed on estimated wires and the nets routed
 # again around them lost more than they gained (run part-route-2); repair of
 # slew and capacitance would also split nets for the diodes' fanout
