@@ -157,3 +157,17 @@ The top's global routing ended at -0.244 ns after repair, and its ECO rounds at 
     round 4 slow  setup wns  -0.596 tns    -0.783  hold wns   0.182   extracted, 29 misses
 
 The worst path runs from ``u_background.row_fresh_reg`` to ``u_background.u_right.ram_write_data[48]_reg`` through 28 ``rebuffer`` cells in a row (3.1 ns), with its capture clock 0.43 ns ahead of its launch. The repair at global routing strung them, and the top's flow keeps such chains, since ``remove_buffers`` stopped OpenROAD in the top's global routing (top-place-5). The ECO repairs by sizes only and cannot undo a chain.
+
+Sign-off of make-clean-9's top failed only its slack, as the ECO had read it:
+
+::
+
+    fail setup/func/slow_1p08V_125C: -0.59309 ns (at least 0), u_background.row_fresh_reg/Q to u_background.u_right.ram_write_data[48]_reg/D; 3 of 10130 endpoints miss, by 0.7655 ns in all
+
+A global routing of the top with the chains taken out stopped OpenROAD with signal 11 in the repair (run top-chain-1). The ECO therefore cuts chains of four or more ``rebuffer`` cells out of the database on a level that keeps them at global routing, and hands their loads back to the chain's input net. One more ECO round with it on a copy of make-clean-9's top cut six chains of 108 cells, and sign-off's slack, clocks and electrical checks then passed (run top-chain-2):
+
+::
+
+    [INFO FLW-0088] 6 rebuffer chains of four or more cut out, 108 cells
+    round 6 slow  setup wns   0.053 tns     0.000  hold wns   0.182   rerouted 18 nets, 0 router violations
+    figures: period_ns=7.142 setup_slack_ns=0.05327 hold_slack_ns=0.060304

@@ -497,6 +497,16 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
      - --
      - --
      - --
+   * - top-chain-2
+     - moonsnail_trg
+     - make-clean-9's top, one more ECO round of commit 638b6e3 (rebuffer chains cut)
+     - sign-off ``--only slack,clocks,electrical`` passed
+     - +0.053
+     - 0.00
+     - +0.060 (fast)
+     - 0
+     - 0
+     - --
 
 Records:
 

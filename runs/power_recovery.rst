@@ -123,7 +123,7 @@ clock gates                          0.34          0.37
 total                                29.35         23.13
 ===================================  ============  ============
 
-The top's clock trees draw a little more than in release 1.0, since its own registers wait behind a longer chain of delay cells for the partition's later tree. A global routing of make-clean-9's top with the chains taken out (``grt_remove_chains`` on) stopped OpenROAD with signal 11 in the repair, as in top-place-5 (run top-chain-1).
+The top's clock trees draw a little more than in release 1.0, since its own registers wait behind a longer chain of delay cells for the partition's later tree. A global routing of make-clean-9's top with the chains taken out (``grt_remove_chains`` on) stopped OpenROAD with signal 11 in the repair, as in top-place-5 (run top-chain-1). The ECO now cuts such chains out of the database, and one more round with it on make-clean-9's top read setup +0.053 ns at sign-off (run top-chain-2, run record "Clean builds of the closure").
 
 What was not run
 ----------------

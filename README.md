@@ -32,7 +32,7 @@ Closed: specification, interface and register map (doc/, the register table chec
 
 Open, as a listed miss of release 1.0: the spread of the top's own clock arrivals (`check-clock-spread`). `clk_trg` registers arrive over 0.206 ns at the slow corner against the project's bound of 0.200 ns, and the farthest `clk_ring` port register lies 0.125 ns before its clock's mean against 0.100 ns. The typical and fast corners pass. Three attempts at the tree and the ECO are recorded in the pending list and in run record "Top clock balance and partition latency" (0.231, 1.186 and 0.308 ns), and the floorplan of release 1.0 brought it to 0.206 ns. The tree balances on placement parasitics that misjudge long upper-layer runs by up to 0.5 ns, and the ECO's delay cells land where the legalizer finds room. `clk_ring` is built by the tree builder.
 
-Open for release 1.1: the top's setup. In make-clean-9 the ECO left -0.60 ns at the slow corner on `u_background.u_right.ram_write_data[48]` and -0.17 and -0.02 ns on two more of its bits. The path from `u_background.row_fresh_reg` runs through a chain of 28 `rebuffer` cells (3.1 ns) that the timing repair at global routing strung on one net, and the top's flow keeps such chains because removing them stopped OpenROAD there (top-place-5). The test build top-power-4, with the same top flow on an earlier partition, closed at +0.102 ns. The next step is to take such chains out at the top too, by a means that does not crash, and to build the release again; the own checks on make-clean-9's layouts and the top's clock spread are read in that build. Two clean builds before it were stopped once their partition showed a fault: make-clean-7's partition missed sign-off's port skew by 0.011 ns (fixed in the ECO and checked on that layout, run part-power-3e), and make-clean-8 carried feed points of release 1.0's outline (run record "Power recovery for release 1.1" and "Clean builds of the closure").
+Open for release 1.1: the top's setup. In make-clean-9 the ECO left -0.60 ns at the slow corner on `u_background.u_right.ram_write_data[48]` and -0.17 and -0.02 ns on two more of its bits. The path from `u_background.row_fresh_reg` runs through a chain of 28 `rebuffer` cells (3.1 ns) that the timing repair at global routing strung on one net, and the top's flow keeps such chains because removing them stopped OpenROAD there (top-place-5). The test build top-power-4, with the same top flow on an earlier partition, closed at +0.102 ns. The ECO now cuts such chains out of the database and hands their loads back to the chain's input net (commit 638b6e3), since taking them out at global routing still stopped OpenROAD (top-chain-1). One more ECO round with it on make-clean-9's top cut six chains of 108 cells and sign-off then read setup +0.053 ns and hold +0.060 ns, with its clocks and electrical checks passing (run top-chain-2). The next step is one clean `make signoff` of that commit and `--release` at both levels. Every other sign-off check of make-clean-9's top passed, the power goal among them; the own checks on its layouts and the top's clock spread were not read. Two clean builds before it were stopped once their partition showed a fault: make-clean-7's partition missed sign-off's port skew by 0.011 ns (fixed in the ECO and checked on that layout, run part-power-3e), and make-clean-8 carried feed points of release 1.0's outline (run record "Power recovery for release 1.1" and "Clean builds of the closure").
 
 Known weaknesses:
 
