@@ -23,8 +23,8 @@ The top of run make-clean-5 (release 1.0): the four partitions in 2 x 2 with the
 | Records vs reference model | cycle-identical | all bench runs pass on RTL and netlists | all bench runs pass on the RTL and on both levels' netlists (make-clean-9) |
 | Routing | signals on Metal1 to Metal5, no DRC | 0 router violations, DRC and LVS clean | DRC and LVS clean at both levels (make-clean-9) |
 | Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.14%, top 0.79% | partition 0.115%, top 0.57% (6.8 mV) on the feed points of the new outline (make-clean-9) |
-| clk_ro insertion | at most 2.7 ns | 2.516 ns, stages 0.060 ns apart | not yet measured |
-| Top clk_trg balance | registers within about 0.2 ns at the slow corner | 0.206 ns, listed miss | not yet measured |
+| clk_ro insertion | at most 2.7 ns | 2.516 ns, stages 0.060 ns apart | 2.562 ns, stages 0.107 ns apart at the slow corner, listed (make-clean-9) |
+| Top clk_trg balance | registers within about 0.2 ns at the slow corner | 0.206 ns, listed miss | 0.504 ns at the slow corner, listed (make-clean-9) |
 
 ## What is closed and what is open
 
@@ -32,7 +32,7 @@ Closed: specification, interface and register map (doc/, the register table chec
 
 Open, as a listed miss of release 1.0: the spread of the top's own clock arrivals (`check-clock-spread`). `clk_trg` registers arrive over 0.206 ns at the slow corner against the project's bound of 0.200 ns, and the farthest `clk_ring` port register lies 0.125 ns before its clock's mean against 0.100 ns. The typical and fast corners pass. Three attempts at the tree and the ECO are recorded in the pending list and in run record "Top clock balance and partition latency" (0.231, 1.186 and 0.308 ns), and the floorplan of release 1.0 brought it to 0.206 ns. The tree balances on placement parasitics that misjudge long upper-layer runs by up to 0.5 ns, and the ECO's delay cells land where the legalizer finds room. `clk_ring` is built by the tree builder.
 
-Open for release 1.1: the top's setup. In make-clean-9 the ECO left -0.60 ns at the slow corner on `u_background.u_right.ram_write_data[48]` and -0.17 and -0.02 ns on two more of its bits. The path from `u_background.row_fresh_reg` runs through a chain of 28 `rebuffer` cells (3.1 ns) that the timing repair at global routing strung on one net, and the top's flow keeps such chains because removing them stopped OpenROAD there (top-place-5). The test build top-power-4, with the same top flow on an earlier partition, closed at +0.102 ns. The ECO now cuts such chains out of the database and hands their loads back to the chain's input net (commit 638b6e3), since taking them out at global routing still stopped OpenROAD (top-chain-1). One more ECO round with it on make-clean-9's top cut six chains of 108 cells and sign-off then read setup +0.053 ns and hold +0.060 ns, with its clocks and electrical checks passing (run top-chain-2). The next step is one clean `make signoff` of that commit and `--release` at both levels. Every other sign-off check of make-clean-9's top passed (29 of 30, the power goal, DRC and LVS among them). Two clean builds before it were stopped once their partition showed a fault: make-clean-7's partition missed sign-off's port skew by 0.011 ns (fixed in the ECO and checked on that layout, run part-power-3e), and make-clean-8 carried feed points of release 1.0's outline (run record "Power recovery for release 1.1" and "Clean builds of the closure").
+Open for release 1.1: the top's setup. In make-clean-9 the ECO left -0.60 ns at the slow corner on `u_background.u_right.ram_write_data[48]` and -0.17 and -0.02 ns on two more of its bits. The path from `u_background.row_fresh_reg` runs through a chain of 28 `rebuffer` cells (3.1 ns) that the timing repair at global routing strung on one net, and the top's flow keeps such chains because removing them stopped OpenROAD there (top-place-5). The test build top-power-4, with the same top flow on an earlier partition, closed at +0.102 ns. The ECO now cuts such chains out of the database and hands their loads back to the chain's input net (commit 638b6e3), since taking them out at global routing still stopped OpenROAD (top-chain-1). One more ECO round with it on make-clean-9's top cut six chains of 108 cells and sign-off then read setup +0.053 ns and hold +0.060 ns, with its clocks and electrical checks passing (run top-chain-2). The next step is one clean `make signoff` of that commit and `--release` at both levels. Every other sign-off check of make-clean-9's top passed (29 of 30, the power goal, DRC and LVS among them). Its own checks found two more misses, listed in signoff/pending: the top's `clk_trg` registers spread over 0.504 ns at the slow corner (0.206 ns in release 1.0, bound 0.200 ns), since they now wait behind a longer chain of delay cells for the partition's later tree, and the pass-through stages' mean `clk_ro` arrivals 0.107 ns apart at the slow corner (tolerance 0.100 ns, insertion 2.562 ns against 2.7 ns). Flat timing failed on the same setup paths; the views of both levels passed at all three corners. Two clean builds before it were stopped once their partition showed a fault: make-clean-7's partition missed sign-off's port skew by 0.011 ns (fixed in the ECO and checked on that layout, run part-power-3e), and make-clean-8 carried feed points of release 1.0's outline (run record "Power recovery for release 1.1" and "Clean builds of the closure").
 
 Known weaknesses:
 
