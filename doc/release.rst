@@ -68,7 +68,7 @@ The release is rebuilt from the repository alone with ``make signoff`` in a clea
 Release 1.1
 -----------
 
-Release 1.1 lowers the block's power at the same function, clocks and sign-off. It is commit a389bf2. Its clean build, make-clean-9 (one ``make signoff`` of a fresh clone at 12 threads), gave SIGNOFF PASS on ``track_partition`` (29 checks, its power goal among them), but the top missed setup at the slow corner by 0.60 ns on three bits of the background unit's write data after the ECO, behind a chain of 28 ``rebuffer`` cells that the repair at global routing left (signoff/pending). Every other check of the top passed, its power goal among them. The ECO of commit 638b6e3 cuts such chains out, and one more round with it on make-clean-9's top read setup +0.053 ns at sign-off (run top-chain-2), but no clean build of that commit has run. Release 1.1 is therefore not signed off, and release 1.0 stays the signed-off release. The figures below name their runs (run record "Power recovery for release 1.1").
+Release 1.1 lowers the block's power at the same function, clocks and sign-off. It is commit a389bf2. Its clean build, make-clean-9 (one ``make signoff`` of a fresh clone at 12 threads), gave SIGNOFF PASS on ``track_partition`` (29 checks, its power goal among them), but the top missed setup at the slow corner by 0.60 ns on three bits of the background unit's write data after the ECO, behind a chain of 28 ``rebuffer`` cells that the repair at global routing left (signoff/pending). Every other check of the top passed, its power goal among them. The ECO of commit 638b6e3 cuts such chains out, and one more round with it on make-clean-9's top read setup +0.053 ns at sign-off (run top-chain-2), but no clean build of that commit has run. make-clean-9's own checks also listed the top's ``clk_trg`` spread at 0.504 ns at the slow corner (0.206 ns in release 1.0) and the pass-through stages' ``clk_ro`` arrivals 0.107 ns apart (tolerance 0.100 ns), and the views of both levels passed at all three corners. Release 1.1 is therefore not signed off, and release 1.0 stays the signed-off release. The figures below name their runs (run record "Power recovery for release 1.1").
 
 Changes
 ~~~~~~~
