@@ -12,9 +12,12 @@ foreach net [$block getNets] {
   if {$driver eq "NULL"} {
     continue
   }
+  # an antenna diode is no load to sign-off's fanout count, and splitting a
+  # leaf for one put four of the top's registers a buffer deeper, 0.38 ns
+  # after the others (run top-bal-4); diodes stay on the net they guard
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
+    if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getName] ne $antenna_diode} {
       lassign [$iterm getAvgXY] found x y
       lappend loads [list $x $y $iterm]
     }

@@ -22,6 +22,12 @@ set hold_margin 0.03
 set eco_setup_floor 0.05
 set eco_hold_floor 0.03
 set eco_setup_margin 0.07
+# a driver on a path under the setup floor that has no larger size and
+# takes at least this long into at least this load (ns, pF) gets a buffer
+# beside its pin in the ECO
+set weak_driver_delay 0.35
+set weak_driver_cap 0.060
+set weak_driver_buffer sg13g2_buf_16
 set eco_hold_margin 0.06
 set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # strap widths by layer where they differ from the grid's width

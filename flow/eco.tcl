@@ -153,6 +153,76 @@ if {!$grt_remove_chains} {
   utl::info FLW 88 "[llength $chains] rebuffer chains of four or more cut out, $cut cells"
 }
 
+# A stage of a path still under the setup floor whose driver is a register
+# or a gate that has no larger size, driving a long wire, hands its loads to
+# a buffer beside its pin, which sizing cannot do. After the chain cut in
+# make-clean-9's top (run top-bal-3), sign-off read -0.017 ns from
+# u_background.row_fresh_reg, whose sg13g2_sdfrbpq_2 took 0.70 ns into
+# 178 fF, and a sg13g2_nand2_2 further on 0.51 ns into 124 fF. The paths
+# are read on the extracted layout ahead of the sizing, since after it the
+# sizing's own estimate read them over the floor in each round of
+# top-bal-4.
+set block [ord::get_db_block]
+sta::redirect_string_begin
+report_checks -path_delay max -slack_max $eco_setup_floor -group_path_count 20 -endpoint_path_count 1 \
+  -format full -fields {cap fanout} -digits 4
+set critical [sta::redirect_string_end]
+set weak_buffered {}
+foreach line [split $critical "\n"] {
+  if {![regexp {^\s*\d+\s+([0-9.]+)\s+([0-9.]+)\s+[0-9.]+\s+[v^]\s+(\S+)\s+\((\S+)\)$} $line match cap delay pin_name master]} {
+    continue
+  }
+  if {$cap < $weak_driver_cap || $delay < $weak_driver_delay || [lsearch -exact $weak_buffered $pin_name] >= 0} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} {
+    continue
+  }
+  set output [sta::sta_to_db_pin $pin]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match clk_* [[$output getInst] getName]]} {
+    continue
+  }
+  # a buffer, or a gate with a larger size in use, is sizing's to mend
+  if {[regexp {^(sg13g2_.*_)(\d+)$} $master match stem size]} {
+    if {[string match sg13g2_buf_* $master]} {
+      continue
+    }
+    set larger 0
+    foreach bigger {2 4 8 16} {
+      if {$bigger > $size && [lsearch -exact $dont_use_cells $stem$bigger] < 0 && [get_lib_cells -quiet */$stem$bigger] ne ""} {
+        set larger 1
+      }
+    }
+    if {$larger} {
+      continue
+    }
+  }
+  lappend weak_buffered $pin_name
+  set index 0
+  while {[$block findInst eco_buffer_[incr index]] ne "NULL"} {}
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $weak_driver_buffer] eco_buffer_$index]
+  set loads_net [odb::dbNet_create $block eco_buffer_${index}_net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $loads_net
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $loads_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $loads_net
+  lassign [$output getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 104 [format "%s (%s) drove %.0f fF in %.3f ns on a path under the setup floor: %s beside it" $pin_name $master [expr {$cap * 1000.0}] $delay $weak_driver_buffer]
+}
+utl::info FLW 105 "[llength $weak_buffered] weak drivers of long wires on setup paths buffered"
+
 # sizes only, since buffers placed on estimated wires and the nets routed
 # again around them lost more than they gained (run part-route-2); repair of
 # slew and capacitance would also split nets for the diodes' fanout
@@ -234,6 +304,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+hook eco placed
 
 # wires of nets whose pins changed or moved are taken out and routed again
 set block [ord::get_db_block]

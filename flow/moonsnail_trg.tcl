@@ -108,9 +108,14 @@ set clock_ro_repeat 800.0
 set clock_ro_trunk_buffer sg13g2_buf_16
 set clock_ro_leaf_buffer sg13g2_buf_8
 # the stages' mean arrivals may differ by this much on the extracted layout
-# before the ECO puts this buffer ahead of the earlier stage's tap
-set clock_ro_balance_limit 0.10
-set clock_ro_trim_buffer sg13g2_buf_2
+# before the ECO puts this buffer ahead of the earlier stage's tap, in any
+# round that may still swap clock cells; half of sign-off's tolerance of
+# 0.100 ns, since make-clean-9's first round read 0.092 ns, trimmed nothing,
+# and sign-off read 0.107 ns after the later rounds' repairs
+set clock_ro_balance_limit 0.05
+# cells for the trim ahead of a stage's tap, with their delay there at the
+# slow corner as measured on make-clean-9's top after two ECO rounds
+set clock_ro_trim_cells {sg13g2_buf_8 0.13 sg13g2_buf_2 0.165 sg13g2_buf_1 0.19}
 # an ungated clk_ro register's branch is trimmed towards the latest branch
 # less this allowance
 set clock_ro_trim_allowance 0.05
@@ -133,11 +138,27 @@ set clock_pad_tolerance 0.05
 # on the extracted layout, a clk_trg branch more than the limit before the
 # median branch is delayed by these cells, each with its delay into a gate
 # or buffer input at the slow corner, and one more than the limit after it
-# loses delay cells of these kinds, in the ECO's first round only: the first
+# loses delay cells of these kinds, in the ECO's first round: the first
 # round of make-clean-2 brought the branches from 4.06-5.11 ns to
 # 4.89-5.21 ns, and each later round's trims, legalized away from their
 # gates in crowded spots, overshot (5.02-5.75 ns after the second) and left
-# hold misses whose repair cost setup
+# hold misses whose repair cost setup. So after the first round, trims are
+# measured, not added: up to the swap round, a branch still more than the
+# limit off the median gets one of its own trims swapped in place for the
+# cell of this list that leaves it nearest, or taken out, and up to the
+# last trim round a branch without a trim of its own that is early by more
+# than twice the limit takes a new chain. In make-clean-9 the trims ahead of
+# the background unit's column gates were legalized 63 to 81 um away, and
+# a delay cell driving that wire took 0.07 to 0.18 ns more than its entry
+# above, which left 20 branches 0.1 to 0.4 ns late (5.213 to 5.717 ns at
+# sign-off). A delay cell's output stage is about three times as weak as a
+# buf_2's on such a wire there (0.0017 against 0.0006 ns/um), which scales
+# the measured excess when a swap changes the kind of cell.
 set clock_trg_balance_limit 0.05
-set clock_trim_last_round 1
+set clock_trim_last_round 3
 set clock_trg_trim_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.32 sg13g2_dlygate4sd1_1 0.23 sg13g2_buf_2 0.12}
+set clock_swap_last_round 4
+set clock_trg_trim_drive {sg13g2_dlygate4sd3_1 3.0 sg13g2_dlygate4sd2_1 3.0 sg13g2_dlygate4sd1_1 3.0 sg13g2_buf_2 1.0}
+# a buf_2's delay per um of wire to its gate at the slow corner, which
+# the drive above scales for each trim cell once the legalizer has placed it
+set clock_trg_wire_delay 0.0006

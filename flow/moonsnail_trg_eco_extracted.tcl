@@ -21,6 +21,21 @@ proc rise_arrival {pin} {
   return [expr {[$path arrival] * 1e9}]
 }
 
+# a trim's share of its branch's arrival: from its input to the input that
+# it drives, since a weak cell's wire delay shows only at the far end
+proc trim_delay {inst} {
+  set input [rise_arrival [get_pins [$inst getName]/A]]
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set load [rise_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      if {$load ne "" && $input ne ""} {
+        return [expr {$load - $input}]
+      }
+    }
+  }
+  return ""
+}
+
 set means {}
 foreach {side ports} $stage_pins {
   set times {}
@@ -39,11 +54,66 @@ foreach {side ports} $stage_pins {
 set difference [expr {[dict get $means west] - [dict get $means east]}]
 utl::info FLW 90 [format "clk_ro stages on the extracted layout: west %.3f ns, east %.3f ns" [dict get $means west] [dict get $means east]]
 
-set clock_ro_trim_side ""
-if {abs($difference) > $clock_ro_balance_limit && $eco_round <= $clock_trim_last_round} {
-  set clock_ro_trim_side [expr {$difference > 0 ? "east" : "west"}]
-  set clock_ro_trim_amount [expr {abs($difference)}]
-  incr misses
+# each stage's trim, if it has one, is the buffer ahead of its tap; a
+# buffer there delays the stage by 0.13 to 0.19 ns whatever its size, so
+# the ECO takes the one change that leaves the stages nearest together: a
+# new trim ahead of the earlier stage, or a trim already in swapped for
+# another size or taken out, each guessed from the measured delay of the
+# trim in place; it acts where the stages are more than the limit apart
+# and the change brings them a quarter of a limit nearer or more
+proc clock_ro_trim {side} {
+  set block [ord::get_db_block]
+  set gate [$block findInst u_pass_${side}.u_data_gate.u_cell]
+  set tap_buffer [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+  set feed [[$tap_buffer findITerm A] getNet]
+  set driver [$feed getFirstOutput]
+  if {$driver ne "NULL" && [string match clk_ro_trim_* [[$driver getInst] getName]]} {
+    return [$driver getInst]
+  }
+  return ""
+}
+set clock_ro_action {}
+if {abs($difference) > $clock_ro_balance_limit && $eco_round <= $clock_swap_last_round} {
+  set early [expr {$difference > 0 ? "east" : "west"}]
+  set best_left [expr {abs($difference) - 0.25 * $clock_ro_balance_limit}]
+  foreach {master delay} $clock_ro_trim_cells {
+    set left [expr {abs(abs($difference) - $delay)}]
+    if {$left < $best_left} {
+      set clock_ro_action [list add $early $master $delay]
+      set best_left $left
+    }
+  }
+  foreach side {west east} {
+    set trim [clock_ro_trim $side]
+    if {$trim eq ""} {
+      continue
+    }
+    set old [[$trim getMaster] getName]
+    set measured [trim_delay $trim]
+    # the difference west less east after a change of this trim's delay
+    set sign [expr {$side eq "west" ? 1.0 : -1.0}]
+    set left [expr {abs($difference - $sign * $measured)}]
+    if {$left < $best_left} {
+      set clock_ro_action [list remove [$trim getName] "" $measured]
+      set best_left $left
+    }
+    foreach {master delay} $clock_ro_trim_cells {
+      if {$master eq $old || ![dict exists $clock_ro_trim_cells $old]} {
+        continue
+      }
+      set guess [expr {$measured - [dict get $clock_ro_trim_cells $old] + $delay}]
+      set left [expr {abs($difference + $sign * ($guess - $measured))}]
+      if {$left < $best_left} {
+        set clock_ro_action [list swap [$trim getName] $master $guess]
+        set best_left $left
+      }
+    }
+  }
+  if {[llength $clock_ro_action]} {
+    incr misses
+  }
+  utl::info FLW 103 [format "clk_ro stages %.3f ns apart: %s" $difference \
+    [expr {[llength $clock_ro_action] ? "[lrange $clock_ro_action 0 2] for [format %.3f [lindex $clock_ro_action 3]] ns, leaving [format %.3f $best_left] ns" : "no trim brings them nearer"}]]
 }
 
 # branches of a clock on the extracted layout: the trees were balanced on
@@ -195,6 +265,78 @@ dict for {name mean} $trg_branches {
     dict lappend sharing [$cell getName] $name
   }
 }
+# the first round's trims measured on the extracted layout: a branch more
+# than the limit off the median takes the one change to its own trims (a
+# trim driving only the next cell towards it) that leaves it nearest the
+# median, if that is nearer by half the limit: another cell of the trim
+# list in the same place, its delay guessed from the measured one with the
+# wire's share scaled by the cells' drive, or the trim taken out; a branch
+# without a trim of its own that is early by more than twice the limit
+# takes a new chain towards the median, up to the last round that may add
+# cells
+set clock_swaps {}
+set clock_later_trims {}
+if {$eco_round > 1 && $eco_round <= $clock_swap_last_round} {
+  set swap_target $trg_target
+  set swapped_branches 0
+  dict for {name mean} $trg_branches {
+    set error [expr {$mean - $swap_target}]
+    if {abs($error) <= $clock_trg_balance_limit} {
+      continue
+    }
+    set best ""
+    set best_left [expr {abs($error) - 0.5 * $clock_trg_balance_limit}]
+    set own_trims 0
+    foreach cell [clock_path [$block findInst $name]] {
+      if {[string match clk_trg_trim_* [$cell getName]]} {
+        incr own_trims
+      }
+    }
+    if {$own_trims == 0 && -$error > 2 * $clock_trg_balance_limit && $eco_round <= $clock_trim_last_round} {
+      dict set clock_later_trims $name [expr {-$error}]
+      continue
+    }
+    foreach cell [clock_path [$block findInst $name]] {
+      set old [[$cell getMaster] getName]
+      if {![string match clk_trg_trim_* [$cell getName]] || ![dict exists $clock_trg_trim_drive $old]
+          || [llength [[[$cell findITerm X] getNet] getITerms]] != 2 || [dict exists $clock_swaps [$cell getName]]} {
+        continue
+      }
+      set measured [trim_delay $cell]
+      if {$measured eq ""} {
+        continue
+      }
+      set listed [dict get $clock_trg_trim_cells $old]
+      set excess [expr {max(0.0, $measured - $listed)}]
+      set left [expr {abs($error - $measured)}]
+      if {$left < $best_left} {
+        set best [list [$cell getName] remove $measured 0.0]
+        set best_left $left
+      }
+      foreach {master delay} $clock_trg_trim_cells {
+        if {$master eq $old} {
+          continue
+        }
+        set guess [expr {$delay + $excess * [dict get $clock_trg_trim_drive $master] / [dict get $clock_trg_trim_drive $old]}]
+        set left [expr {abs($error + $guess - $measured)}]
+        if {$left < $best_left} {
+          set best [list [$cell getName] $master $measured $guess]
+          set best_left $left
+        }
+      }
+    }
+    if {$best ne ""} {
+      lassign $best cell master measured guess
+      dict set clock_swaps $cell $master
+      incr swapped_branches
+      utl::info FLW 97 [format "%s %+.3f ns off %.3f: %s %s (%.3f ns measured, %.3f guessed)" \
+        $name $error $swap_target $cell $master $measured $guess]
+    }
+  }
+  utl::info FLW 98 [format "clk_trg trims measured against the median %.3f ns: %d branches take a swap, %d without a trim a new one" \
+    $swap_target $swapped_branches [dict size $clock_later_trims]]
+}
+
 set clock_removals {}
 foreach {name mean} [lsort -real -decreasing -stride 2 -index 1 $trg_branches] {
   foreach cell [dict get $paths $name] {
@@ -238,10 +380,10 @@ set clock_trims [clock_shortfalls clk_trg $trg_branches 0.0 $clock_trg_balance_l
 dict for {name shortfall} [clock_shortfalls clk_ro [clock_branches clk_ro] $clock_ro_trim_allowance $clock_trg_balance_limit 1] {
   dict set clock_trims $name $shortfall
 }
-if {$eco_round > $clock_trim_last_round} {
-  set clock_trims {}
+if {$eco_round > 1} {
+  set clock_trims $clock_later_trims
   set clock_removals {}
 }
-if {[dict size $clock_trims] || [llength $clock_removals]} {
+if {[dict size $clock_trims] || [llength $clock_removals] || [dict size $clock_swaps]} {
   incr misses
 }
