@@ -507,6 +507,46 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
      - 0
      - 0
      - --
+   * - top-bal-1
+     - moonsnail_trg
+     - make-clean-9's top from its routed database, five ECO rounds of commit 638b6e3 with clk_trg trims measured and swapped in rounds 2 and 3
+     - sign-off ``--only slack,clocks,electrical``; clk_trg spread 0.238 ns (slow, ECO extraction), clk_ro insertion 2.748 ns
+     - +0.033
+     - 0.00
+     - +0.082 (fast)
+     - 0
+     - 0
+     - --
+   * - top-bal-2
+     - moonsnail_trg
+     - as top-bal-1, with the first round's trims swapped for their legalized wire
+     - stopped in the fifth ECO round; branches 5.170 to 5.415 ns after the third
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - --
+   * - top-bal-3
+     - moonsnail_trg
+     - as top-bal-2, trims measured to their loads, new trims in round 2, clk_ro trim chosen by size, swap or removal
+     - sign-off ``--only slack,clocks,electrical``; clk_trg spread 0.246 ns, clk_ro stages 0.008 ns apart
+     - -0.017
+     - --
+     - +0.085 (fast)
+     - 0
+     - 0
+     - --
+   * - top-bal-4
+     - moonsnail_trg
+     - as top-bal-3, trims to round 3 and swaps to round 4, weak drivers of long wires on setup paths buffered (commit f35aabb without the diode rule)
+     - sign-off ``--only slack,clocks,electrical``; clk_trg spread 0.384 ns (0.248 without four registers behind a split for a diode)
+     - +0.100
+     - 0.00
+     - +0.086 (fast)
+     - 0
+     - 0
+     - --
 
 Records:
 
