@@ -103,9 +103,9 @@ The partition samples the address and data bits of its ``fw_``, ``rd_``, ``thr_`
 Clocks and resets
 -----------------
 
-``clk_trg`` reaches the top logic and all four partitions. The partition's tree is built inside the partition by the tree builder, with its clock gates grouped within 200 um, and its latency is part of the partition's timing views. The top's tree is built by script and balances the top's own registers against the partitions' clock pins with that latency allowed for. The pin feeds one run to each partition and SRAM and one buffer for the top's own registers, and the wait for the partitions' latency goes in as one chain of delay cells ahead of that buffer, shared by every path between two of the top's registers. Below each tap every register sits two buffer levels under a clock gate or a stand-in buffer, so gated and ungated registers are clocked alike, except under gates whose enable comes from an input pin. The tree is balanced on placement parasitics, which read the long runs on the upper layers as slower and the detours round the background SRAMs as faster than they are, so the ECO balances it again on the extracted layout: it takes delay cells out of late branches and puts delay gates ahead of early ones (run record "Top clock balance and partition latency"). The two background SRAMs are given the partitions' latency, so they are clocked about that much ahead of the registers, which leaves their reads more of the cycle.
+``clk_trg`` reaches the top logic and all four partitions. The partition's tree is built inside the partition by the tree builder, with its clock gates grouped within 200 um, and its latency is part of the partition's timing views. The top's tree is built by script and balances the top's own registers against the partitions' clock pins with that latency allowed for. The pin feeds one run to each partition and SRAM and one buffer for the top's own registers, and the wait for the partitions' latency goes in as one chain of delay cells ahead of that buffer, shared by every path between two of the top's registers. Below each tap every register sits two buffer levels under a clock gate or a stand-in buffer, so gated and ungated registers are clocked alike, except under gates whose enable comes from an input pin. The tree is balanced on placement parasitics, which read the long runs on the upper layers as slower and the detours round the background SRAMs as faster than they are, so the ECO balances it again on the extracted layout: in its first round it takes delay cells out of late branches and puts delay gates ahead of early ones, and in the next three it measures those trims and swaps a trim in place for a longer or shorter cell, or takes it out, wherever a branch is still more than 0.05 ns off the median (run record "Top clock balance and partition latency"). The two background SRAMs are given the partitions' latency, so they are clocked about that much ahead of the registers, which leaves their reads more of the cycle.
 
-``clk_ring`` reaches only the ring node, the registers and the ring side of both handshakes in the west band, and its tree is built by the tree builder. ``clk_ro`` reaches only the two pass-through stages and is built by hand as one trunk along the horizontal channel between the partitions, balanced so both stages see the same insertion delay, at most 2.7 ns. The ECO evens the two stages again on the extracted layout, with one buffer ahead of the earlier stage's tap when their mean arrivals differ by more than 0.1 ns.
+``clk_ring`` reaches only the ring node, the registers and the ring side of both handshakes in the west band, and its tree is built by the tree builder. ``clk_ro`` reaches only the two pass-through stages and is built by hand as one trunk along the horizontal channel between the partitions, balanced so both stages see the same insertion delay, at most 2.7 ns. The ECO evens the two stages again on the extracted layout in each of its first four rounds: where their mean arrivals differ by more than 0.05 ns, it puts a buffer ahead of the earlier stage's tap, or swaps or takes out such a buffer, whichever leaves them nearest.
 
 The chip's tree sees each clock pin as one sink. The table gives the insertion delay from the pin to the level's own registers, as the mean with the earliest and latest register, measured on the final layout of run make-clean-4 (``make check-clock-spread``). The port budgets of section Port budgets count from that mean, so the chip's tree must balance each pin against its other sinks with the mean allowed for, that is, bring the clock to the pin earlier by that much.
 

@@ -367,6 +367,32 @@ def by_role(run, count):
                                             "Total (mW)", "Share (%)"], lines, count)
 
 
+GROUPS = [
+    ("hardened blocks", lambda role: role.startswith("hardened block")),
+    ("clock tree", lambda role: role == "clock tree"),
+    ("flip-flops", lambda role: role.startswith("flip-flops")),
+    ("SRAMs", lambda role: role == "SRAMs"),
+    ("repair, port and bus buffers", lambda role: role in ("repair buffers", "port and pin buffers",
+                                                           "pass-through bus repeaters", "scan_en and test_mode buffers")),
+    ("clock gates", lambda role: role == "clock gates"),
+    ("hold and delay cells", lambda role: role == "hold and delay cells"),
+    ("logic and other", lambda role: True),
+]
+
+
+def by_group(run):
+    # the roles summed into the few groups that the release note compares
+    sums = defaultdict(float)
+    counts = defaultdict(int)
+    for row in run.rows:
+        name = next(name for name, member in GROUPS if member(row["role"]))
+        sums[name] += row["total"]
+        counts[name] += 1
+    lines = [[name, counts[name], mw(sums[name]), f"{100 * sums[name] / run.total:.1f}"]
+             for name, member in GROUPS if counts[name]]
+    table(run.level, "power by group", ["Group", "Cells", "Total (mW)", "Share (%)"], lines)
+
+
 def by_gate(run, count):
     gates = defaultdict(lambda: dict(count=0, enabled=0.0, duty=0.0, registers=0, flops=0.0, tree=0.0, cells=0.0))
     for row in run.rows:
@@ -543,6 +569,7 @@ def main():
     print(f"{level}: {len(rows)} rows, {total * 1e3:.3f} mW, {run.per_frame:.1f} cycles a frame ({options.frame_pin})\n")
     by_unit(run)
     by_role(run, options.rows)
+    by_group(run)
     by_gate(run, options.rows)
     by_register(run, options.rows)
     by_memory(run)
