@@ -28,6 +28,9 @@ set eco_setup_margin 0.07
 set weak_driver_delay 0.35
 set weak_driver_cap 0.060
 set weak_driver_buffer sg13g2_buf_16
+# a buffer that the ECO puts on a net over the slew or capacitance limit
+# goes half-way to its loads where they lie farther than this in um
+set slew_buffer_reach 400.0
 set eco_hold_margin 0.06
 set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # strap widths by layer where they differ from the grid's width

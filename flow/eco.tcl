@@ -266,7 +266,11 @@ foreach line [split $violators "\n"] {
   }
 
   # a driver at its largest size, or an SRAM whose output the antenna
-  # diodes overload, hands its loads to a buffer beside its pin
+  # diodes overload, hands its loads to a buffer beside its pin, or, where
+  # the loads lie farther than the reach, half-way to them: a buffer beside
+  # the driver takes over the whole wire, and in make-clean-10's top four
+  # buf_16 stacked at the east end of a 4.7 mm net to u_part2's
+  # thr_data[139] left 2.57 ns of slew at its far end (limit 2.507 ns)
   set driver [sta::sta_to_db_inst $cell]
   set output [sta::sta_to_db_pin $pin]
   set net [$output getNet]
@@ -274,8 +278,17 @@ foreach line [split $violators "\n"] {
   while {[$block findInst eco_buffer_[incr index]] ne "NULL"} {}
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_buffer_$index]
   set loads_net [odb::dbNet_create $block eco_buffer_${index}_net]
+  set load_x 0
+  set load_y 0
+  set load_count 0
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found ix iy
+      if {$found} {
+        incr load_x $ix
+        incr load_y $iy
+        incr load_count
+      }
       $iterm disconnect
       $iterm connect $loads_net
     }
@@ -283,6 +296,14 @@ foreach line [split $violators "\n"] {
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $loads_net
   lassign [$output getAvgXY] found x y
+  if {$load_count} {
+    set load_x [expr {$load_x / $load_count}]
+    set load_y [expr {$load_y / $load_count}]
+    if {abs($load_x - $x) + abs($load_y - $y) > $slew_buffer_reach * [$block getDbUnitsPerMicron]} {
+      set x [expr {($x + $load_x) / 2}]
+      set y [expr {($y + $load_y) / 2}]
+    }
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }

@@ -123,14 +123,15 @@ Release 1.1 builds
 
 Three clean builds of the power changes were stopped once a fault showed in their partition, since the flow repeats exactly whatever the thread count: make-clean-6's partition equalled part-power-2 (5 threads) to the picosecond at its first ECO round at 12 threads.
 
-============  ========  ===============================================================================================
-Run           Commit    Outcome
-============  ========  ===============================================================================================
-make-clean-6  cb4ec28   stopped at the partition's first ECO round, which equalled part-power-2, whose sign-off failed port skew
-make-clean-7  a4ad574   partition through sign-off, which failed port skew by 0.011 ns (below); stopped in the top's tree stage
-make-clean-8  7a0aa37   stopped in the partition's placement: the committed feed points no longer matched the top's grid
-make-clean-9  a389bf2   partition SIGNOFF PASS (29 checks); the top missed setup by 0.60 ns after the ECO
-============  ========  ===============================================================================================
+=============  ========  ===============================================================================================
+Run            Commit    Outcome
+=============  ========  ===============================================================================================
+make-clean-6   cb4ec28   stopped at the partition's first ECO round, which equalled part-power-2, whose sign-off failed port skew
+make-clean-7   a4ad574   partition through sign-off, which failed port skew by 0.011 ns (below); stopped in the top's tree stage
+make-clean-8   7a0aa37   stopped in the partition's placement: the committed feed points no longer matched the top's grid
+make-clean-9   a389bf2   partition SIGNOFF PASS (29 checks); the top missed setup by 0.60 ns after the ECO
+make-clean-10  f43cbbb   partition SIGNOFF PASS (29 checks); the top failed only electrical, one pin's slew at the slow corner
+=============  ========  ===============================================================================================
 
 make-clean-7's partition passed every other check of sign-off that had finished (power 30.38 mW, slack, electrical, DRC, LVS, IR, gatesim, mutants):
 
@@ -171,3 +172,32 @@ A global routing of the top with the chains taken out stopped OpenROAD with sign
     [INFO FLW-0088] 6 rebuffer chains of four or more cut out, 108 cells
     round 6 slow  setup wns   0.053 tns     0.000  hold wns   0.182   rerouted 18 nets, 0 router violations
     figures: period_ns=7.142 setup_slack_ns=0.05327 hold_slack_ns=0.060304
+
+make-clean-10 ran ``make signoff`` on a fresh clone of f43cbbb from 07:04 UTC at 12 threads, with the ECO of run record "Top clock balance and partition latency", section Release 1.1. Its partition equalled make-clean-9's to the picosecond, and sign-off passed all 29 of its checks again (30.39 mW, setup +0.356 ns, hold +0.060 ns). The top repeated make-clean-9 up to its ECO, whose rounds read:
+
+::
+
+    round 1 slow  setup wns  -0.624 tns    -0.833  hold wns   0.117   extracted, 566 misses
+    round 1 slow  setup wns   0.003 tns     0.000  hold wns   0.219   rerouted 716 nets, 0 router violations
+    round 2 slow  setup wns  -0.117 tns    -0.154  hold wns   0.256   rerouted 126 nets, 0 router violations
+    round 3 slow  setup wns   0.074 tns     0.000  hold wns   0.256   rerouted 63 nets, 0 router violations
+    round 5 slow  setup wns   0.074 tns     0.000  hold wns   0.256   rerouted 22 nets, 0 router violations
+
+The first round cut six ``rebuffer`` chains of 108 cells and buffered ``row_fresh_reg``, the ``nand2_2`` after it and one ``nor2_2``; the second swapped 20 clock trims, and the third put trims ahead of two early branches. Sign-off of the top passed 29 of its 30 checks, setup (+0.074 ns), hold (+0.085 ns), clocks and power (144.63 mW) among them, and failed electrical on one pin:
+
+::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst partition_diode_916/A 2.57 ns (at most 2.507)
+    fail slew/shift/slow_1p08V_125C: 1 pins over; worst partition_diode_916/A 2.57 ns (at most 2.507)
+
+The pin is the antenna diode beside ``u_part2``'s ``thr_data[139]``. The net comes from ``u_pipe_west.thr_data[139]_reg`` in the west band by way of two repeaters that the repair at global routing placed at x 918 um and at x 4,145 um, and returns 3.1 mm west to the partition pin. The ECO's slew repair, which gives the loads of a driver at its largest size to a new buffer beside the driver, stacked two ``sg13g2_buf_16`` beside the first repeater and four beside the second in its rounds, and the last drove the whole 4.7 mm (1.02 pF) to the pin. make-clean-9 had the same buffers on a route of 0.69 pF and passed. ``check-flat-timing`` read the path into ``u_part2``'s ``threshold_data[139]_reg`` 0.407 ns short at the slow corner, which the hierarchical sign-off does not see behind the partition's view. The ECO now puts such a buffer half-way to its loads where they lie more than 400 um from the driver. A sixth ECO round with it on a copy of make-clean-10's top (run top-slew-1) gave the net's driver a buffer half-way and passed sign-off's electrical, slack and clocks checks, and the project's flat timing and ``check-clk-ro``:
+
+::
+
+    round 6 slow  setup wns   0.074 tns     0.000  hold wns   0.255   rerouted 108 nets, 0 router violations
+    figures: period_ns=7.142 setup_slack_ns=0.073668 hold_slack_ns=0.085097
+    ok   setup/func/slow        wns 0.074 ns tns 0.000 ns over 0 endpoints at u_background.u_right.u_write_gate.u_cell/GATE
+    ok   hold/func/fast         wns 0.060 ns tns 0.000 ns over 0 endpoints at u_part2/g_lane[0].u_lane.shifted[101]_reg/SCD
+
+Release 1.1 needs one more clean build of that commit.
+

@@ -547,6 +547,26 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
      - 0
      - 0
      - --
+   * - make-clean-10
+     - both
+     - fresh clone of f43cbbb, ``make signoff`` at 12 threads
+     - sign-off: partition SIGNOFF PASS (29 checks, 30.39 mW); top 29 of 30, electrical failed on one pin's slew (2.57 ns, limit 2.507 ns); top 144.63 mW; clk_trg spread 0.248 ns (slow), clk_ro stages 0.013 ns apart
+     - +0.074 (top), +0.356 (partition)
+     - 0.00
+     - +0.085 (top, fast), +0.060 (partition, fast)
+     - 0
+     - 0
+     - --
+   * - top-slew-1
+     - moonsnail_trg
+     - make-clean-10's top, a sixth ECO round with the slew repair's buffer half-way to far loads
+     - sign-off ``--only slack,clocks,electrical`` passed; flat timing passed in both modes at both corners
+     - +0.074
+     - 0.00
+     - +0.085 (fast)
+     - 0
+     - 0
+     - --
 
 Records:
 

@@ -8,31 +8,31 @@ The top of run make-clean-5 (release 1.0): the four partitions in 2 x 2 with the
 
 **Release 1.0: commit 857ec9b, built and signed off by run make-clean-5,** one uninterrupted `make signoff` on a fresh clone of that commit with an empty build folder: SIGNOFF PASS on `track_partition` (29 checks) and `moonsnail_trg` (30 checks), and `signoff run --release` passed on both. It remains the signed-off release.
 
-**Release 1.1, lower power at the same function: commit a389bf2.** It gates the partition's boundary registers with their strobes, loads each pixel of the top's threshold source once a row instead of shifting a chain through the long broadcast nets, builds the partition's clock tree of smaller cells, and sizes up the clock path of a late port register in the ECO (run record "Power recovery for release 1.1"). Its clean build, make-clean-9, one `make signoff` of a fresh clone at 12 threads, gave SIGNOFF PASS on `track_partition` (29 checks, the power goal among them), but its top missed setup by 0.60 ns on three endpoints after the ECO (below), so release 1.1 is not signed off. Release 1.0 stays the signed-off release. The release 1.1 column below names the run of each figure. The release note (doc/release.rst) lists the hand-off, the figures and the misses.
+**Release 1.1, lower power at the same function: commit f43cbbb, built by run make-clean-10,** one uninterrupted `make signoff` on a fresh clone of that commit with an empty build folder at 12 threads: SIGNOFF PASS on `track_partition` (29 checks, its power goal among them), but `moonsnail_trg` failed sign-off's electrical check on one pin (2.57 ns of slew at the slow corner against 2.507 ns, below), so release 1.1 is not signed off and release 1.0 stays the signed-off release. Every other sign-off check of the top passed (29 of 30), its power goal and setup among them. It gates the partition's boundary registers with their strobes, loads each pixel of the top's threshold source once a row instead of shifting a chain through the long broadcast nets, builds the partition's clock tree of smaller cells, and sizes up the clock path of a late port register in the ECO (run record "Power recovery for release 1.1"). Its ECO also cuts rebuffer chains out, buffers registers and gates without a larger size that drive long wires on setup paths, measures and swaps the top's clock trims in its later rounds, and picks the `clk_ro` trim that leaves the stages nearest (run record "Top clock balance and partition latency"). The release note (doc/release.rst) gives every figure of release 1.0 beside release 1.1's, the power by group at both levels, the hand-off, the listed misses and how to rebuild either release from its commit.
 
-| Target | Specification | Release 1.0 (make-clean-5) | Release 1.1 |
+| Target | Specification | Release 1.0 (make-clean-5) | Release 1.1 (make-clean-10) |
 |---|---|---|---|
-| Trigger clock | 140 MHz (7.142 ns) at 1.08 V, 125 C, 5% OCV, hold also at 1.32 V, -40 C | partition setup +0.386 ns, hold +0.064 ns; top setup +0.112 ns, hold +0.060 ns; flat setup +0.112 ns, hold +0.060 ns | partition setup +0.356 ns, hold +0.060 ns (make-clean-9); top setup -0.596 ns after the ECO (make-clean-9, listed in signoff/pending), +0.102 ns in test build top-power-4 on an earlier partition |
-| Power | partition at most 31.0 mW, top at most 150 mW (15% under release 1.0) | partition 36.68 mW, top 176.05 mW with four partitions | partition 30.39 mW, top 144.70 mW with four partitions, of which its own cells 23.13 mW (make-clean-9) |
+| Trigger clock | 140 MHz (7.142 ns) at 1.08 V, 125 C, 5% OCV, hold also at 1.32 V, -40 C | partition setup +0.386 ns, hold +0.064 ns; top setup +0.112 ns, hold +0.060 ns; flat setup +0.112 ns, hold +0.060 ns | partition setup +0.356 ns, hold +0.060 ns; top setup +0.074 ns, hold +0.085 ns; flat hold +0.060 ns at the fast corner, setup -0.407 ns at the slow corner on the same long net as the slew miss (`check-flat-timing`, listed) |
+| Power | partition at most 31.0 mW, top at most 150 mW (15% under release 1.0) | partition 36.68 mW, top 176.05 mW with four partitions | partition 30.39 mW, top 144.63 mW with four partitions, of which its own cells 23.06 mW |
 | Frame interval | at most 350 cycles | 320 cycles | 320 cycles (bench `workload`) |
 | Record latency | within 350 cycles of word 0 | 337 cycles | 337 cycles (bench `workload`) |
-| Cells | about 74,000 placed cells | 98,865 over all levels; 33,498 per partition and 18,785 in the top | 97,724 over all levels; 32,927 per partition and 19,701 in the top (make-clean-9) |
-| Partition outline | rectangle up to 1.5:1 at 52% | die 1,528.3 x 1,028.2 um, 52.10% | core 1,502.4 x 1,001.7 um (1.50:1), die 1,522.6 x 1,024.4 um, 52.18% (make-clean-9), within the 1,572,000 um2 goal |
-| Top outline | about 2:1, channels at most 80 um | die 4,557.1 x 2,381.4 um, channels 79.7 and 79.8 um | die 4,545.6 x 2,373.8 um (1.92:1, within the 10,860,000 um2 goal), channels 79.7 and 79.8 um (make-clean-9) |
-| Memory change | no 512x64 macro anywhere | `check_withdrawn` passes | unchanged memories |
-| Records vs reference model | cycle-identical | all bench runs pass on RTL and netlists | all bench runs pass on the RTL and on both levels' netlists (make-clean-9) |
-| Routing | signals on Metal1 to Metal5, no DRC | 0 router violations, DRC and LVS clean | DRC and LVS clean at both levels (make-clean-9) |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.14%, top 0.79% | partition 0.115%, top 0.57% (6.8 mV) on the feed points of the new outline (make-clean-9) |
-| clk_ro insertion | at most 2.7 ns | 2.516 ns, stages 0.060 ns apart | 2.562 ns, stages 0.107 ns apart at the slow corner, listed (make-clean-9) |
-| Top clk_trg balance | registers within about 0.2 ns at the slow corner | 0.206 ns, listed miss | 0.504 ns at the slow corner, listed (make-clean-9) |
+| Cells | about 74,000 placed cells | 98,865 over all levels; 33,498 per partition and 18,785 in the top | 97,724 over all levels; 32,927 per partition and 19,593 in the top |
+| Partition outline | rectangle up to 1.5:1 at 52% | die 1,528.3 x 1,028.2 um, 52.10% | core 1,502.4 x 1,001.7 um (1.50:1), die 1,522.6 x 1,024.4 um, 52.18%, within the 1,572,000 um2 goal |
+| Top outline | about 2:1, channels at most 80 um | die 4,557.1 x 2,381.4 um, channels 79.7 and 79.8 um | die 4,545.6 x 2,373.8 um (1.92:1, within the 10,860,000 um2 goal), channels 79.7 and 79.8 um |
+| Memory change | no 512x64 macro anywhere | `check_withdrawn` passes | unchanged memories, `check_withdrawn` passes |
+| Records vs reference model | cycle-identical | all bench runs pass on RTL and netlists | all bench runs pass on the RTL and on both levels' netlists |
+| Routing | signals on Metal1 to Metal5, no DRC | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean at both levels |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.14%, top 0.79% | partition 0.115%, top 0.57% (6.8 mV) |
+| clk_ro insertion | at most 2.7 ns | 2.516 ns, stages 0.060 ns apart | 2.550 ns, stages 0.013 ns apart at the slow corner (`check-clk-ro` passes at all three corners) |
+| Top clk_trg balance | registers within about 0.2 ns at the slow corner | 0.206 ns, listed miss | 0.248 ns at the slow corner, 0.177 ns at the typical one, listed miss after three attempts (below) |
 
 ## What is closed and what is open
 
 Closed: specification, interface and register map (doc/, the register table checked against the RTL by `scripts/check_register_map.py`), design review table, reference model, RTL of both levels (changed for release 1.1, below), self-checking testbench and the partition's port bench, constraints of the func and shift modes at both levels with `scan_en` timed in the shift mode, the flow from synthesis to GDS with a five-round ECO, the hand-off of both levels (`make views`) with the top's Liberty views written from the flat design and an SDC for each mode and corner that loads without the sign-off command, sign-off of both levels and the release bars from one clean build, and the project's own checks on the final layouts that pass (flat timing in both modes at both corners with `scan_en` to every scan enable pin, the Liberty views of both levels at all three corners, the hand-off SDCs against sign-off, clk_ro insertion and balance, TopMetal2 spacing, IR shares, feed points, scan shift through all 20 chains, four-state reset, floorplan targets, the withdrawn macro and the kit's antenna deck in its stricter form on the top's GDS), each with a failing case in `make check-bad`. The flow's timing equals sign-off's to the picosecond at every corner and mode of both levels (run record "Flow timing against sign-off").
 
-Open, as a listed miss of release 1.0: the spread of the top's own clock arrivals (`check-clock-spread`). `clk_trg` registers arrive over 0.206 ns at the slow corner against the project's bound of 0.200 ns, and the farthest `clk_ring` port register lies 0.125 ns before its clock's mean against 0.100 ns. The typical and fast corners pass. Three attempts at the tree and the ECO are recorded in the pending list and in run record "Top clock balance and partition latency" (0.231, 1.186 and 0.308 ns), and the floorplan of release 1.0 brought it to 0.206 ns. The tree balances on placement parasitics that misjudge long upper-layer runs by up to 0.5 ns, and the ECO's delay cells land where the legalizer finds room. `clk_ring` is built by the tree builder.
+Open, as a listed miss of both releases: the spread of the top's own `clk_trg` arrivals at the slow corner (`check-clock-spread`). In make-clean-10 the registers arrive between 5.180 and 5.427 ns, 0.248 ns apart, against the project's bound of 0.200 ns; the typical corner (0.177 ns, bound 0.250) and the fast corner pass, and every port register lies within its bound of its clock's mean at the slow corner (0.100 ns): the farthest `clk_trg` one by 0.088 ns and `clk_ro`'s `pt_mid_valid_reg` by 0.098 ns. Release 1.0 read 0.206 ns, and make-clean-9 0.504 ns, because the ECO's first-round delay cells ahead of the background unit's new column gates were legalized 63 to 81 um from them and overshot. Three attempts at the ECO on make-clean-9's layout (trims measured and swapped in place in the later rounds; trims chosen for their legalized wire and measured to their loads, with new ones for early branches; more rounds) took it to 0.238, 0.246 and 0.248 ns (runs top-bal-1, -3 and -4). What limits it: the trim cells are 0.09 to 0.30 ns apart against a limit of 0.05 ns, and a trim put in or taken out where the legalizer finds room moves its branch up to 0.05 ns more than measured (run record "Top clock balance and partition latency", section Release 1.1, and signoff/pending).
 
-Open for release 1.1: the top's setup. In make-clean-9 the ECO left -0.60 ns at the slow corner on `u_background.u_right.ram_write_data[48]` and -0.17 and -0.02 ns on two more of its bits. The path from `u_background.row_fresh_reg` runs through a chain of 28 `rebuffer` cells (3.1 ns) that the timing repair at global routing strung on one net, and the top's flow keeps such chains because removing them stopped OpenROAD there (top-place-5). The test build top-power-4, with the same top flow on an earlier partition, closed at +0.102 ns. The ECO now cuts such chains out of the database and hands their loads back to the chain's input net (commit 638b6e3), since taking them out at global routing still stopped OpenROAD (top-chain-1). One more ECO round with it on make-clean-9's top cut six chains of 108 cells and sign-off then read setup +0.053 ns and hold +0.060 ns, with its clocks and electrical checks passing (run top-chain-2). The next step is one clean `make signoff` of that commit and `--release` at both levels. Every other sign-off check of make-clean-9's top passed (29 of 30, the power goal, DRC and LVS among them). Its own checks found two more misses, listed in signoff/pending: the top's `clk_trg` registers spread over 0.504 ns at the slow corner (0.206 ns in release 1.0, bound 0.200 ns), since they now wait behind a longer chain of delay cells for the partition's later tree, and the pass-through stages' mean `clk_ro` arrivals 0.107 ns apart at the slow corner (tolerance 0.100 ns, insertion 2.562 ns against 2.7 ns). Flat timing failed on the same setup paths; the views of both levels passed at all three corners. Two clean builds before it were stopped once their partition showed a fault: make-clean-7's partition missed sign-off's port skew by 0.011 ns (fixed in the ECO and checked on that layout, run part-power-3e), and make-clean-8 carried feed points of release 1.0's outline (run record "Power recovery for release 1.1" and "Clean builds of the closure").
+Open for release 1.1: one net of the top. make-clean-10 (commit f43cbbb) failed only sign-off's electrical check of the top, at the slow corner in both modes: the antenna diode beside `u_part2`'s `thr_data[139]` pin sees 2.57 ns of slew against 2.507 ns. The net runs 4.7 mm from the west band's `u_pipe_west.thr_data[139]_reg` by way of repeaters that the repair at global routing put at the east end, and the ECO's slew repair then stacked `sg13g2_buf_16` beside the driver at that east end, where each new buffer took over the whole wire (1.02 pF). make-clean-9 had the same structure with 0.69 pF and passed. The project's flat timing read the same net's path 0.407 ns short of setup at the slow corner (`check-flat-timing`); hold flat at the fast corner is +0.060 ns. The ECO now puts such a buffer half-way to its loads where they lie more than 400 um away: a sixth ECO round with it on a copy of make-clean-10's top (run top-slew-1) passed sign-off's electrical, slack and clocks checks (setup +0.074 ns, hold +0.085 ns) and the project's flat timing in both modes at both corners (setup +0.074 ns, hold +0.060 ns), and `check-clk-ro` at all three corners. Release 1.1 needs one more clean build of the fixed commit and `--release` at both levels; it takes about three hours. Every other figure of release 1.1 comes from make-clean-10 and is in the table above: top setup +0.074 ns and hold +0.085 ns at sign-off, power 30.39 mW in a partition and 144.63 mW in the top with its four partitions (goals 31.0 and 150), `clk_ro` stages 0.013 ns apart with 2.550 ns of insertion, the top's `clk_trg` spread 0.248 ns (listed, above).
 
 Known weaknesses:
 
