@@ -42,7 +42,7 @@ Known weaknesses:
 * Sign-off reports no worst slack of the input paths alone, so `check-handoff-sdc` catches a wrong input budget only where an input path is the worst of its mode and corner.
 * The top's flow reads placement parasitics that read long clock runs on the upper layers as slower than they are, so the top's clock tree is balanced again by the ECO on the extracted layout, whose delay cells land where the legalizer finds room.
 * Scan capture is not simulated and no test pattern generation has been run; the scan shift script covers the chains, and capture paths are timed at the shift rate.
-* Sign-off does not see antennas across a hardened block's edge, so `check-antenna-strict` runs the kit's deck in its stricter form on the top's GDS (limit 200, up to 220 may stand). Run antenna-strict-2 found no net at 200 or more on make-clean-5's layout, and the same deck with its limit lowered to 150 put the highest at 199.7 (make-clean-4 had one net at 201.8, run record "Antennas at the partition edge"). The check is part of `make signoff` from release 1.1 on.
+* Sign-off does not see antennas across a hardened block's edge, so `check-antenna-strict` runs the kit's deck in its stricter form on the top's GDS (limit 200, up to 220 may stand). Run antenna-strict-2 found no net at 200 or more on make-clean-5's layout, and the same deck with its limit lowered to 150 put the highest at 199.7 (make-clean-4 had one net at 201.8, run record "Antennas at the partition edge"). The check is part of `make signoff` from release 1.1 on, and in make-clean-10 it passed: one net at a ratio of 200.3 at a partition's edge, within the 220 that may stand, the deck taking 19 minutes.
 * The design's assertions are held off by the bench until its first reset, and the frame-number wrap is tested by a bench run of about 60 s outside the twelve sign-off runs.
 * OpenSTA counts antenna diodes as loads, so the flow's own reports show fanout misses in the partition that sign-off does not count.
 * The partition's clock tree of `sg13g2_buf_2` and `sg13g2_buf_4` reaches its registers later than release 1.0's (3.21 ns against 2.10 ns of clock tree path in the slow view of make-clean-7), so the top's own registers wait behind a longer chain of delay cells. A trunk of `sg13g2_buf_8` would take about 0.34 ns off the mean for about 1.0 mW (estimate, run record "Power recovery for release 1.1").
