@@ -107,18 +107,18 @@ Clocks and resets
 
 ``clk_ring`` reaches only the ring node, the registers and the ring side of both handshakes in the west band, and its tree is built by the tree builder. ``clk_ro`` reaches only the two pass-through stages and is built by hand as one trunk along the horizontal channel between the partitions, balanced so both stages see the same insertion delay, at most 2.7 ns. The ECO evens the two stages again on the extracted layout in each of its first four rounds: where their mean arrivals differ by more than 0.05 ns, it puts a buffer ahead of the earlier stage's tap, or swaps or takes out such a buffer, whichever leaves them nearest.
 
-The chip's tree sees each clock pin as one sink. The table gives the insertion delay from the pin to the level's own registers, as the mean with the earliest and latest register, measured on the final layout of run make-clean-4 (``make check-clock-spread``). The port budgets of section Port budgets count from that mean, so the chip's tree must balance each pin against its other sinks with the mean allowed for, that is, bring the clock to the pin earlier by that much.
+The chip's tree sees each clock pin as one sink. The table gives the insertion delay from the pin to the level's own registers, as the mean with the earliest and latest register, measured on the final layout of run make-clean-10 (``make check-clock-spread``). The port budgets of section Port budgets count from that mean, so the chip's tree must balance each pin against its other sinks with the mean allowed for, that is, bring the clock to the pin earlier by that much.
 
 ==========================================  =======================  =======================  =======================
 Clock and sinks                             Slow (1.08 V, 125 C)     Typical (1.20 V, 25 C)   Fast (1.32 V, -40 C)
 ==========================================  =======================  =======================  =======================
-``clk_trg``, the top's registers            5.00 (4.88 to 5.19)      3.17 (3.06 to 3.29)      2.15 (2.07 to 2.24)
-``clk_trg``, inside the partition (view)    2.09                     1.35                     0.92
-``clk_ro``, pass-through stages             2.43 (2.34 to 2.46)      1.60 (1.55 to 1.62)      1.11 (1.09 to 1.12)
-``clk_ring``, ring node and registers       1.48 (1.41 to 1.65)      0.92 (0.86 to 1.02)      0.61 (0.56 to 0.68)
+``clk_trg``, the top's registers            5.32 (5.18 to 5.43)      3.37 (3.26 to 3.44)      2.30 (2.22 to 2.39)
+``clk_trg``, inside the partition (view)    2.81                     1.79                     1.20
+``clk_ro``, pass-through stages             2.52 (2.42 to 2.55)      1.66 (1.61 to 1.68)      1.16 (1.14 to 1.18)
+``clk_ring``, ring node and registers       1.50 (1.42 to 1.53)      0.93 (0.88 to 0.95)      0.61 (0.57 to 0.63)
 ==========================================  =======================  =======================  =======================
 
-Insertion delays in ns. The partition's figure is the latest register's arrival in its timing view (``max_clock_tree_path``), counted from its ``clk_trg`` pin. The top's own ``clk_trg`` registers wait for it behind the common chain of delay cells.
+Insertion delays in ns. The partition's figure is the latest register's arrival on the clock's rising edge in its timing view (``max_clock_tree_path``), counted from its ``clk_trg`` pin. The top's own ``clk_trg`` registers wait for it behind the common chain of delay cells.
 
 Each reset is synchronized in its own domain. The partitions' synchronous reset is asserted with the top's trigger reset and released through the same register depth to all four.
 
