@@ -125,6 +125,8 @@ total                                29.35         23.13
 
 The top's clock trees draw a little more than in release 1.0, since its own registers wait behind a longer chain of delay cells for the partition's later tree. A global routing of make-clean-9's top with the chains taken out (``grt_remove_chains`` on) stopped OpenROAD with signal 11 in the repair, as in top-place-5 (run top-chain-1). The ECO now cuts such chains out of the database, and one more round with it on make-clean-9's top read setup +0.053 ns at sign-off (run top-chain-2, run record "Clean builds of the closure").
 
+make-clean-10 of commit f43cbbb repeated make-clean-9's partition to the picosecond (30.39 mW) and read the top at 144.63 mW with its four partitions, 23.06 mW in its own cells, after the ECO of run record "Top clock balance and partition latency", section Release 1.1. The release note gives both levels' power by group against release 1.0 from the breakdown script's table "power by group".
+
 What was not run
 ----------------
 
