@@ -568,6 +568,16 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
      - 0
      - --
 
+   * - part-slew-1
+     - track_partition
+     - make-clean-10's routed partition, finish and five ECO rounds with the slew repair's buffer half-way to far loads
+     - sign-off ``--only slack,clocks,electrical,power,goals``: the first four passed (30.38 mW); goals not judged, since that run measured no die area
+     - +0.356
+     - 0.00
+     - +0.063 (fast)
+     - 0
+     - 0
+     - --
 Records:
 
 * Lane count at the first synthesis
