@@ -567,7 +567,6 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
      - 0
      - 0
      - --
-
    * - part-slew-1
      - track_partition
      - make-clean-10's routed partition, finish and five ECO rounds with the slew repair's buffer half-way to far loads
@@ -578,6 +577,7 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
      - 0
      - 0
      - --
+
 Records:
 
 * Lane count at the first synthesis
