@@ -68,7 +68,7 @@ The release is rebuilt from the repository alone with ``make signoff`` in a clea
 Release 1.1
 -----------
 
-Release 1.1 lowers the block's power at the same function, clocks and sign-off. It is commit f43cbbb, built by run make-clean-10: one ``make signoff`` on a fresh clone of that commit with an empty build folder at 12 threads, neither stopped nor moved. The installed sign-off command gave SIGNOFF PASS on ``track_partition`` (29 checks, its power goal among them). On ``moonsnail_trg`` it failed only the electrical check, on one pin at the slow corner in both modes (2.57 ns of slew against 2.507 ns), and passed the other 29 checks, its power goal and setup among them. Release 1.1 is therefore not signed off, ``signoff run --release`` was not asked of it, and release 1.0 stays the signed-off release. The figures below are make-clean-10's and show what the release reaches; the miss and its fix are under Listed misses.
+Release 1.1 lowers the block's power at the same function, clocks and sign-off. It is commit f43cbbb, built by run make-clean-10: one ``make signoff`` on a fresh clone of that commit with an empty build folder at 12 threads, neither stopped nor moved. The installed sign-off command gave SIGNOFF PASS on ``track_partition`` (29 checks, its power goal among them). On ``moonsnail_trg`` it failed only the electrical check, on one pin at the slow corner in both modes (2.57 ns of slew against 2.507 ns), and passed the other 29 checks, its power goal and setup among them. ``signoff run --release`` on make-clean-10's build passed on ``track_partition`` (30 checks) and failed on ``moonsnail_trg`` on the same electrical item alone (30 passed). Release 1.1 is therefore not signed off, and release 1.0 stays the signed-off release. The figures below are make-clean-10's and show what the release reaches; the miss and its fix are under Listed misses.
 
 Changes
 ~~~~~~~
