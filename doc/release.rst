@@ -132,7 +132,7 @@ electrical (slew, cap, fanout)   pass               pass               pass     
 frame interval, record latency   320, 337 cycles    320, 337 cycles    320, 337 cycles    320, 337 cycles
 ===============================  =================  =================  =================  =================
 
-make-clean-10's own checks (``make check-all``) passed ``check-clk-ro``, ``check-views`` at all three corners of both levels, ``check-handoff-sdc``, ``check-tm2``, ``check-ir-shares``, ``check-fourstate``, ``check-scan-shift``, ``check-supply-sources`` and ``check-antenna-strict`` (one net at a ratio of 200.3 at a partition's edge, within the 220 that may stand), and failed ``check-flat-timing`` at the slow corner in the func mode and ``check-clock-spread`` at the slow corner, both listed below.
+make-clean-10's own checks (``make check-all``) passed ``check-clk-ro``, ``check-views`` at all three corners of both levels, ``check-handoff-sdc``, ``check-tm2``, ``check-ir-shares``, ``check-fourstate``, ``check-scan-shift``, ``check-supply-sources`` and ``check-antenna-strict`` (one net at a ratio of 200.3 at a partition's edge, within the 220 that may stand), and failed ``check-flat-timing`` at the slow corner in the func mode and ``check-clock-spread`` at the slow corner, both listed below. Each of the 16 bad cases of ``make check-bad`` failed its check on make-clean-10's layouts.
 
 Power by group
 ~~~~~~~~~~~~~~
