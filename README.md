@@ -71,6 +71,6 @@ Tools needed: Yosys (with read_slang), OpenROAD and OpenSTA, Verilator, Icarus V
 | `make signoff` | every level from a clean build to GDS with the ECO, the views, the sign-off command at both levels (recording its figures in runs/signoff.csv), the project's own checks and the layout pictures; it ends open when the only own checks that fail are listed in signoff/pending |
 | `make check-all`, `make check-bad` | the project's own checks on the final layouts, and each of them on its bad inputs from tests/cases |
 | `tb/run.sh all`, `tb/run.sh partition` | the twelve bench runs on the RTL, and the partition's own port bench |
-| `scripts/power_breakdown.py`, `scripts/power_estimate.tcl` | sign-off's power of a level grouped by unit, cell role, clock gate and register group; an estimate at the typical corner before routing, for judging a flow change |
+| `scripts/power_breakdown.py`, `scripts/power_estimate.tcl` | sign-off's power of a level grouped by unit, cell role, group of roles, clock gate and register group; an estimate at the typical corner before routing, for judging a flow change |
 
 `build/` holds every result and is not committed. Documents: the specification (doc/plan.rst), the interface and register map (doc/interface.rst), the integration notes (doc/integration.rst), the design review (doc/design_review.rst), the release note (doc/release.rst), and the run records (runs/), with report excerpts in runs/excerpts/.
