@@ -199,7 +199,7 @@ The pin is the antenna diode beside ``u_part2``'s ``thr_data[139]``. The net com
     ok   setup/func/slow        wns 0.074 ns tns 0.000 ns over 0 endpoints at u_background.u_right.u_write_gate.u_cell/GATE
     ok   hold/func/fast         wns 0.060 ns tns 0.000 ns over 0 endpoints at u_part2/g_lane[0].u_lane.shifted[101]_reg/SCD
 
-The rule acts in the partition's ECO too: four drivers over the slew or capacitance limit in its first round, as in make-clean-10, but one of their buffers now stands half-way to far loads, and the second round rerouted 48 nets instead of 10. Five ECO rounds with it from make-clean-10's routed partition (run part-slew-1) ended at setup +0.356 ns and fast-corner hold +0.063 ns, and sign-off's slack, clocks, electrical and power checks passed (30.38 mW). make-clean-10's own ``signoff run --release`` of the partition passed 30 checks.
+The rule acts in the partition's ECO too: four drivers over the slew or capacitance limit in its first round, as in make-clean-10, but one of their buffers now stands half-way to far loads, and the second round rerouted 48 nets instead of 10. Five ECO rounds with it from make-clean-10's routed partition (run part-slew-1) ended at setup +0.356 ns and fast-corner hold +0.063 ns, and sign-off's slack, clocks, electrical and power checks passed (30.38 mW). A whole sign-off of that partition then passed 28 checks, DRC, LVS, antenna, IR, gatesim and goals among them, and failed only ``record``, which without ``--record`` compares the figures with runs/signoff.csv, still release 1.0's (power 30.379 against 36.676 mW, cell area 503,220 against 519,190 um2). make-clean-10's own ``signoff run --release`` of the partition passed 30 checks.
 
 Release 1.1 needs one more clean build of that commit.
 

@@ -570,7 +570,7 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
    * - part-slew-1
      - track_partition
      - make-clean-10's routed partition, finish and five ECO rounds with the slew repair's buffer half-way to far loads
-     - sign-off ``--only slack,clocks,electrical,power,goals``: the first four passed (30.38 mW); goals not judged, since that run measured no die area
+     - sign-off ``--only slack,clocks,electrical,power,goals``: the first four passed (30.38 mW); goals not judged, since that run measured no die area; a whole sign-off then passed 28 checks and failed only ``record`` against release 1.0's figures
      - +0.356
      - 0.00
      - +0.063 (fast)
