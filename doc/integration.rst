@@ -135,7 +135,7 @@ Pin               Minimum low time                  After the pin rises
 ``rst_ro_n``      20 ns (2 edges of ``clk_ro``)     ``pt_in_*`` is ignored at the first two ``clk_ro`` edges and accepted from the third
 ================  ================================  ===============================================================================
 
-``ring_in_*`` and ``pt_in_*`` have no ready, so the sender must wait for the third edge itself. A byte or word sent earlier is lost without notice. ``clk_trg`` and ``clk_ring`` must both run while either of their resets is low, because each minimum length lets the other domain see the handshake's acknowledge fall. The resets may be asserted and released in any order. In test mode the synchronizers are bypassed and the pins act directly on the registers.
+``ring_in_*`` and ``pt_in_*`` have no ready, so the sender must wait for the third edge itself. A byte or word sent earlier is lost without notice. ``clk_trg`` and ``clk_ring`` must both run while either of their resets is low, because each minimum length lets the other domain see the handshake's acknowledge fall. At other times any clock may stop, and ``clk_ro`` need not run at all while ``rst_ro_n`` is low. The transfers of a stopped clock's domain wait until it runs again, and while ``clk_ring`` stands, frames keep the configuration they have. The resets may be asserted and released in any order. In test mode the synchronizers are bypassed and the pins act directly on the registers.
 
 Timing constraints
 ------------------

@@ -41,12 +41,12 @@ Pixel stream
 
 The stream follows the usual valid/ready rules. The sender holds ``pix_data`` and ``pix_first`` while ``pix_valid`` is high and ``pix_ready`` is low. ``pix_ready`` may depend on the block's state but never on ``pix_valid`` in the same cycle.
 
-``pix_ready`` is high while a frame is open (words 1 to 31). While no frame is open it is high only when all of these hold: the domain is out of reset and past its blind window, a configuration exchange has completed since the trigger reset, at least 289 edges have passed since the last commit, and the record FIFO can take the new frame's record (at most one record held or pending). Words offered while no frame is open are accepted under the same condition, so a stray word without ``pix_first`` is dropped and counted only when the block could have started a frame.
+``pix_ready`` is high while a frame is open (words 1 to 31). While no frame is open it is high exactly when all of these hold: the domain is out of reset and past its blind window, a configuration exchange has completed since the trigger reset, at least 289 edges have passed since the last commit, and the record FIFO can take the new frame's record (at most one record held or pending). A record taken at an edge frees its place for a word 0 at the next edge. Words offered while no frame is open are accepted under the same condition, so a stray word without ``pix_first`` is dropped and counted only when the block could have started a frame.
 
 Trigger record
 ~~~~~~~~~~~~~~
 
-Records leave a 2-entry FIFO in frame order. ``trg_valid`` stays high with ``trg_data`` stable until ``trg_ready`` is high at an edge. A record is never dropped. The field layout is given in the specification (Function, Flags and the record).
+Records leave a 2-entry FIFO in frame order. ``trg_valid`` stays high with ``trg_data`` stable until ``trg_ready`` is high at an edge. A record is never dropped. A second record held in the FIFO is offered from the edge at which the first is taken. The field layout is given in the specification (Function, Flags and the record).
 
 Pass-through
 ~~~~~~~~~~~~
@@ -120,9 +120,9 @@ Address        Register     Access  Reset   Bits  Field
 0x43           ``STATE``    RO      --      1     the history depth is 18
 =============  ===========  ======  ======  ====  ==========================================================
 
-RW registers are read and written, RO registers are read-only and ``APPLY`` is write-only (it reads 0). Bits outside the listed fields read 0 and are ignored on a write, so a rate reads back with bits 7:6 at 0, not sign-extended. ``VY<p>`` is at 0x10 + ``p`` for partition ``u_part<p>`` (``p`` = 0 to 3). ``VX<h>`` is at 0x20 + ``h``, where ``h = p * LANES + l`` is the hypothesis of lane ``l`` in ``u_part<p>``. ``OFF`` is 40 at reset.
+RW registers are read and written, RO registers are read-only and ``APPLY`` is write-only (it reads 0). Bits outside the listed fields read 0 and are ignored on a write, so a rate reads back with bits 7:6 at 0, not sign-extended. ``VY<p>`` is at 0x10 + ``p`` for partition ``u_part<p>`` (``p`` = 0 to 3). ``VX<h>`` is at 0x20 + ``h``, where ``h = p * LANES + l`` is the hypothesis of lane ``l`` in ``u_part<p>``, so the VX registers take 0x20 to 0x1F + 4 x ``LANES`` (0x2B with three lanes, 0x33 with five). ``OFF`` is 40 at reset.
 
-The status registers (0x40 to 0x43) are read from the ring domain's status copy. While the trigger domain is out of reset, the status exchange refreshes that copy every six ``clk_ring`` cycles (three from a request to the copy, three from the copy to the next request), so a read returns values at most nine ``clk_ring`` cycles (450 ns) old. ``FRAMES0`` and ``FRAMES1`` hold the number of frames committed since the trigger reset, modulo 4096. The status copy has no reset, and the ring reset leaves it as it is. The trigger reset clears the status at its source, and the first status exchange that completes after the trigger reset is released brings the cleared values to the ring side. Until the first status exchange after power-up has completed (eight ``clk_ring`` cycles after both resets are released), a status read returns an undefined value.
+The status registers (0x40 to 0x43) are read from the ring domain's status copy. While the trigger domain is out of reset, the status exchange refreshes that copy every six ``clk_ring`` cycles (three from a request to the copy, three from the copy to the next request), so a read returns values at most nine ``clk_ring`` cycles (450 ns) old. Within nine ``clk_ring`` cycles after a reset pin rises or a stopped clock runs again, a read can return the status from before the reset or the stop. ``FRAMES0`` and ``FRAMES1`` hold the number of frames committed since the trigger reset, modulo 4096. ``FRAMES0`` and ``FRAMES1`` are read in separate packets, so a pair read across a carry can mix two counts. The status copy has no reset, and the ring reset leaves it as it is. The trigger reset clears the status at its source, and the first status exchange that completes after the trigger reset is released brings the cleared values to the ring side. Until the first status exchange after power-up has completed (eight ``clk_ring`` cycles after both resets are released), a status read returns an undefined value.
 
 The register table is compared with the RTL by ``scripts/check_register_map.py``.
 

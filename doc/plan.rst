@@ -85,7 +85,7 @@ A frame without a flag still sends a record. Its count, hypothesis, row, column 
 Framing
 ~~~~~~~
 
-The pixel ingest counts words. A frame starts with an accepted word that has ``pix_first`` set, and it is committed when its word 31 is accepted. Two cases are framing errors, each counted once in ``STATUS_ERRORS``:
+The pixel ingest counts words. A frame starts with an accepted word that has ``pix_first`` set, and it is committed when its word 31 is accepted. Two cases are framing errors, each counted once in ``ERRORS``:
 
 * a word without ``pix_first`` accepted while no frame is open. The word is dropped.
 * a word with ``pix_first`` accepted as word 1 to 31 of an open frame. The open frame is dropped and the word starts a new frame in the same history slot.
@@ -217,7 +217,7 @@ Reset           Minimum length                    Effect of this reset alone
 
 The trigger reset is the longest because the ring domain must see the trigger side's acknowledge fall before the trigger side can answer again (three edges of ``clk_ring`` with synchronization). Each reset's own pipelines and handshake flops are cleared by its asynchronous assertion.
 
-After a reset pin rises, the first two edges of that domain's clock are blind. The port accepts its first transfer at the third edge. ``pix_ready`` stays low at least as long, and until the first configuration exchange has completed. A sender on ``pt_in_*`` or ``ring_in_*``, which have no ready, must wait for the third edge.
+After a reset pin rises, the first two edges of that domain's clock are blind. The port accepts its first transfer at the third edge. ``pix_ready`` stays low at least as long, and until the first configuration exchange has completed: after a trigger reset it rises at the edge at which that first exchange completes. A sender on ``pt_in_*`` or ``ring_in_*``, which have no ready, must wait for the third edge.
 
 Clock crossings
 ---------------
@@ -229,9 +229,9 @@ Configuration exchange
 
 The trigger side requests and the ring side answers.
 
-1. The trigger side raises its request when it wants a new configuration and it sees the acknowledge low. It wants one after its own reset and at each read start (``C + 1``), so there is at most one exchange per frame.
-2. The ring side, seeing a request and its acknowledge low, copies the applied register set into the holding register and raises the acknowledge.
-3. The trigger side, seeing the acknowledge while requesting, copies the holding register into its fetched copy, marks it new and drops the request.
+1. The trigger side raises its request when it wants a new configuration and it sees the acknowledge low. It wants one after its own reset and at each read start, so there is at most one exchange per frame. The request rises at ``C + 1``, and after a trigger reset at the third ``clk_trg`` edge after ``rst_trg_n`` rises, once the acknowledge is seen low.
+2. The ring side, seeing a request and its acknowledge low, copies the applied register set into the holding register and raises the acknowledge. Out of its own reset, it does both at the third ``clk_ring`` edge after the request rises.
+3. The trigger side, seeing the acknowledge while requesting, copies the holding register into its fetched copy, marks it new and drops the request. It does so at the third ``clk_trg`` edge after the acknowledge rises, but not during the rate writes that follow a word 0.
 4. The ring side, seeing the request low, drops the acknowledge.
 
 Status exchange
