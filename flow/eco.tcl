@@ -3,9 +3,8 @@ set eco_round $::env(ECO_ROUND)
 read_db $out/6_final.odb
 
 # extracted parasitics ahead of the constraints, slow RC with the slow cells
-# and fast with fast: the port budgets' reference register is picked when
-# the SDC is read, and on the layout without wires it was another register
-# than sign-off's, which moved every port budget by up to 0.08 ns
+# and fast with fast, because the port budgets' reference register is
+# picked when the SDC is read and must be sign-off's
 foreach scene $corners {
   read_spef -corner $scene $out/spef/6_final_$scene.spef
 }
@@ -94,7 +93,6 @@ source flow/macro_inputs.tcl
 # A level that keeps the repair's rebuffer chains at global routing, since
 # removing them there stopped OpenROAD, has them cut out here in the
 # database: the loads of a chain of four or more go back to its input net.
-# 28 of them in a row left 3.1 ns on a path of make-clean-9's top.
 if {!$grt_remove_chains} {
   set block [ord::get_db_block]
   set chains {}
@@ -155,13 +153,9 @@ if {!$grt_remove_chains} {
 
 # A stage of a path still under the setup floor whose driver is a register
 # or a gate that has no larger size, driving a long wire, hands its loads to
-# a buffer beside its pin, which sizing cannot do. After the chain cut in
-# make-clean-9's top (run top-bal-3), sign-off read -0.017 ns from
-# u_background.row_fresh_reg, whose sg13g2_sdfrbpq_2 took 0.70 ns into
-# 178 fF, and a sg13g2_nand2_2 further on 0.51 ns into 124 fF. The paths
-# are read on the extracted layout ahead of the sizing, since after it the
-# sizing's own estimate read them over the floor in each round of
-# top-bal-4.
+# a buffer beside its pin, which sizing cannot do. The paths are read on
+# the extracted layout ahead of the sizing, since the sizing's own estimate
+# reads them over the floor afterwards.
 set block [ord::get_db_block]
 sta::redirect_string_begin
 report_checks -path_delay max -slack_max $eco_setup_floor -group_path_count 20 -endpoint_path_count 1 \
@@ -224,8 +218,8 @@ foreach line [split $critical "\n"] {
 utl::info FLW 105 "[llength $weak_buffered] weak drivers of long wires on setup paths buffered"
 
 # sizes only, since buffers placed on estimated wires and the nets routed
-# again around them lost more than they gained (run part-route-2); repair of
-# slew and capacitance would also split nets for the diodes' fanout
+# again around them lose more than they gain, and repair of slew and
+# capacitance would also split nets for the diodes' fanout
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap"
 
 # drivers over the slew or capacitance limit get the next size of their cell
@@ -267,10 +261,9 @@ foreach line [split $violators "\n"] {
 
   # a driver at its largest size, or an SRAM whose output the antenna
   # diodes overload, hands its loads to a buffer beside its pin, or, where
-  # the loads lie farther than the reach, half-way to them: a buffer beside
-  # the driver takes over the whole wire, and in make-clean-10's top four
-  # buf_16 stacked at the east end of a 4.7 mm net to u_part2's
-  # thr_data[139] left 2.57 ns of slew at its far end (limit 2.507 ns)
+  # the center of the loads lies farther than the reach, half-way to it.
+  # Loads that lie apart in several directions all go to that one buffer,
+  # and its point can fall inside a partition, where the legalizer moves it
   set driver [sta::sta_to_db_inst $cell]
   set output [sta::sta_to_db_pin $pin]
   set net [$output getNet]

@@ -203,3 +203,27 @@ The rule acts in the partition's ECO too: four drivers over the slew or capacita
 
 Release 1.1 needs one more clean build of that commit.
 
+
+make-clean-11
+-------------
+
+``make signoff`` ran on a fresh clone of 5b4491f from 07:08 UTC at 12 threads. The partition equalled make-clean-10's ECO rounds to the picosecond and passed sign-off again (28 checks, 30.38 mW, setup +0.356 ns, hold +0.063 ns). The top's ECO began as follows:
+
+::
+
+    round 1 slow  setup wns  -0.289 tns    -0.688  hold wns  -0.089   slew 481 cap 1 fanout 13  extracted, 486 misses
+    round 1 slow  setup wns   0.079 tns     0.000  hold wns   0.188   slew 119 cap 0 fanout 13  rerouted 840 nets, 0 router violations
+
+The top's database after the first round already held the slew that sign-off of the same commit reports, 4.567 ns at ``wire18670/A`` against 2.507 ns (slow corner, 7 pins over, the same in both modes). The net is driven by the repeater ``wire18671``, which the first round had sized up to ``sg13g2_buf_16``:
+
+::
+
+    wire18671/X         sg13g2_buf_16    933.1  1105.7  driver
+    wire18670/A         sg13g2_buf_8     444.1  1438.5
+    u_pipe_west.fw_data[37]_reg/SCD      847.5  1003.1
+    u_part2/fw_data[28] track_partition 1010.3   174.7
+    partition_diode_767/A                999.0   171.8
+
+The loads lie in three directions from the driver. The ECO's slew repair hands every load of a driver at its largest size to one ``sg13g2_buf_8``, placed half-way to the center of the loads where that lies over 400 um away. That buffer takes over every branch of the wire and shortens none of them, so later rounds can only size it up. A dry run of the second round's choices on this database put 31 of its 47 new buffers inside a partition, where the legalizer moves them to whichever side has room. The second round ran its hold repair for 80 minutes with the incremental global router and was stopped at 10:54, since the cause was known, so the top was not signed off by this run.
+
+Run fix-1 tried a different rule on the same routed top: loads grouped within 200 um of each other, groups within the reach left on the driver, a buffer half-way to each far group, and a point inside a block larger than the reach both ways moved just outside its nearest edge. Its first round read setup +0.102 ns and hold +0.031 ns at the fast corner with 124 slew misses at the flow's 0.8 ns bound (119 with the rule in the flow). Its second round stopped in detailed placement (DPL-0036: ``eco_buffer_87`` could not be placed), so the rule was not taken into the flow and was not signed off. The same rule on the partition (run fix-1p, five rounds from the routed partition) gave the same rounds as make-clean-11 to the picosecond, since every buffered net of the partition has one load. The slew miss stands in signoff/pending with its figures.

@@ -577,6 +577,36 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
      - 0
      - 0
      - --
+   * - make-clean-11
+     - both
+     - fresh clone of 5b4491f, ``make signoff`` at 12 threads; stopped in the top's second ECO round
+     - partition SIGNOFF PASS (28 checks, 30.38 mW); top after the first ECO round: 7 pins over the slew limit at the slow corner, worst 4.567 ns (limit 2.507 ns), listed in signoff/pending
+     - +0.079 (top, round 1), +0.356 (partition)
+     - 0.00
+     - +0.037 (top, fast, round 1), +0.063 (partition, fast)
+     - 0
+     - 0
+     - --
+   * - fix-1
+     - moonsnail_trg
+     - make-clean-11's routed top, finish and ECO with loads grouped and a buffer half-way to each far group
+     - stopped in the second ECO round: DPL-0036, one new buffer could not be placed; rule not taken into the flow
+     - +0.102 (round 1)
+     - 0.00
+     - +0.031 (fast, round 1)
+     - 0
+     - 0
+     - --
+   * - fix-1p
+     - track_partition
+     - make-clean-11's routed partition, finish and five ECO rounds with the rule of fix-1
+     - every round equal to make-clean-11's partition
+     - +0.356
+     - 0.00
+     - +0.063 (fast)
+     - 0
+     - 0
+     - --
 
 Records:
 

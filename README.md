@@ -32,7 +32,7 @@ Closed: specification, interface and register map (doc/, the register table chec
 
 Open, as a listed miss of both releases: the spread of the top's own `clk_trg` arrivals at the slow corner (`check-clock-spread`). In make-clean-10 the registers arrive between 5.180 and 5.427 ns, 0.248 ns apart, against the project's bound of 0.200 ns; the typical corner (0.177 ns, bound 0.250) and the fast corner pass, and every port register lies within its bound of its clock's mean at the slow corner (0.100 ns): the farthest `clk_trg` one by 0.088 ns and `clk_ro`'s `pt_mid_valid_reg` by 0.098 ns. Release 1.0 read 0.206 ns, and make-clean-9 0.504 ns, because the ECO's first-round delay cells ahead of the background unit's new column gates were legalized 63 to 81 um from them and overshot. Three attempts at the ECO on make-clean-9's layout (trims measured and swapped in place in the later rounds; trims chosen for their legalized wire and measured to their loads, with new ones for early branches; more rounds) took it to 0.238, 0.246 and 0.248 ns (runs top-bal-1, -3 and -4). What limits it: the trim cells are 0.09 to 0.30 ns apart against a limit of 0.05 ns, and a trim put in or taken out where the legalizer finds room moves its branch up to 0.05 ns more than measured (run record "Top clock balance and partition latency", section Release 1.1, and signoff/pending).
 
-Open for release 1.1: one net of the top. make-clean-10 (commit f43cbbb) failed only sign-off's electrical check of the top, at the slow corner in both modes: the antenna diode beside `u_part2`'s `thr_data[139]` pin sees 2.57 ns of slew against 2.507 ns. The net runs 4.7 mm from the west band's `u_pipe_west.thr_data[139]_reg` by way of a repeater that the repair at global routing put at the die's east end, and the ECO's slew repair then stacked `sg13g2_buf_16` beside the driver at that east end, where each new buffer took over the whole wire (1.02 pF). make-clean-9 had the same structure with 0.69 pF and passed. The project's flat timing read the same net's path 0.407 ns short of setup at the slow corner (`check-flat-timing`); hold flat at the fast corner is +0.060 ns. The ECO now puts such a buffer half-way to its loads where they lie more than 400 um away: a sixth ECO round with it on a copy of make-clean-10's top (run top-slew-1) passed sign-off's electrical, slack and clocks checks (setup +0.074 ns, hold +0.085 ns) and the project's flat timing in both modes at both corners (setup +0.074 ns, hold +0.060 ns), and `check-clk-ro` at all three corners. The rule also acts in the partition's ECO, where five rounds with it from make-clean-10's routed partition (run part-slew-1) ended at setup +0.356 ns and hold +0.063 ns, with sign-off's slack, clocks, electrical and power checks passing (30.38 mW). The slew and flat-timing misses are not listed in signoff/pending, since the next build is expected to clear them and a listed row under which nothing fails fails sign-off. Release 1.1 needs one more clean build of the fixed commit (e68a2ee or later) and `--release` at both levels; it takes about four hours with the release bars. Every other figure of release 1.1 comes from make-clean-10 and is in the table above: top setup +0.074 ns and hold +0.085 ns at sign-off, power 30.39 mW in a partition and 144.63 mW in the top with its four partitions (goals 31.0 and 150), `clk_ro` stages 0.013 ns apart with 2.550 ns of insertion, the top's `clk_trg` spread 0.248 ns (listed, above).
+Open for release 1.1: the slew of one net of the top, listed in signoff/pending. A clean build of the current flow (run make-clean-11, commit 5b4491f, 12 threads) passes the partition's sign-off again (28 checks, 30.38 mW, setup +0.356 ns, hold +0.063 ns), and its top fails sign-off's electrical check on 7 pins at the slow corner in both modes, worst `wire18670/A` at 4.567 ns and `u_pipe_west.fw_data[37]_reg/SCD` at 4.498 ns against 2.507 ns (3.984 ns typical, 3.459 ns fast). The repeater `wire18671` (`sg13g2_buf_16`) drives one net to loads that lie 190 to 1,010 um away in three directions, and the ECO's slew repair sizes a driver up and then hands all its loads to one buffer half-way to their center, which splits none of the branches. A rule that groups the loads and buffers each far group (run fix-1) stopped in its second ECO round on a buffer that the legalizer could not place, so it is not in the flow and the top is not signed off (run record "Clean builds of the closure", section make-clean-11). make-clean-10 (commit f43cbbb) failed the same check on one other net, 2.57 ns at the antenna diode beside `u_part2`'s `thr_data[139]`. Its other figures are in the table above: top setup +0.074 ns and hold +0.085 ns at sign-off, power 30.39 mW in a partition and 144.63 mW in the top with its four partitions (goals 31.0 and 150), `clk_ro` stages 0.013 ns apart with 2.550 ns of insertion.
 
 Known weaknesses:
 
