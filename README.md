@@ -12,7 +12,7 @@ The top of run make-clean-10 (commit f43cbbb, release 1.1's build): the four par
 
 | Target | Specification | Release 1.0 (make-clean-5) | Release 1.1 (make-clean-10) |
 |---|---|---|---|
-| Trigger clock | 140 MHz (7.142 ns) at 1.08 V, 125 C, 5% OCV, hold also at 1.32 V, -40 C | partition setup +0.386 ns, hold +0.064 ns; top setup +0.112 ns, hold +0.060 ns; flat setup +0.112 ns, hold +0.060 ns | partition setup +0.356 ns, hold +0.060 ns; top setup +0.074 ns, hold +0.085 ns; flat hold +0.060 ns at the fast corner, setup -0.407 ns at the slow corner on the same long net as the slew miss (`check-flat-timing`, fixed as below) |
+| Trigger clock | 140 MHz (7.142 ns) at 1.08 V, 125 C, 5% OCV, hold also at 1.32 V, -40 C | partition setup +0.386 ns, hold +0.064 ns; top setup +0.112 ns, hold +0.060 ns; flat setup +0.112 ns, hold +0.060 ns | partition setup +0.356 ns, hold +0.060 ns; top setup +0.074 ns, hold +0.085 ns; flat hold +0.060 ns at the fast corner, setup -0.407 ns at the slow corner on the same long net as its slew miss (`check-flat-timing`); the flat timing of the current flow has not been run on a clean build, since make-clean-11 stopped in the top's second ECO round before it |
 | Power | partition at most 31.0 mW, top at most 150 mW (15% under release 1.0) | partition 36.68 mW, top 176.05 mW with four partitions | partition 30.39 mW, top 144.63 mW with four partitions, of which its own cells 23.06 mW |
 | Frame interval | at most 350 cycles | 320 cycles | 320 cycles (bench `workload`) |
 | Record latency | within 350 cycles of word 0 | 337 cycles | 337 cycles (bench `workload`) |
@@ -32,7 +32,7 @@ Closed: specification, interface and register map (doc/, the register table chec
 
 Open, as a listed miss of both releases: the spread of the top's own `clk_trg` arrivals at the slow corner (`check-clock-spread`). In make-clean-10 the registers arrive between 5.180 and 5.427 ns, 0.248 ns apart, against the project's bound of 0.200 ns; the typical corner (0.177 ns, bound 0.250) and the fast corner pass, and every port register lies within its bound of its clock's mean at the slow corner (0.100 ns): the farthest `clk_trg` one by 0.088 ns and `clk_ro`'s `pt_mid_valid_reg` by 0.098 ns. Release 1.0 read 0.206 ns, and make-clean-9 0.504 ns, because the ECO's first-round delay cells ahead of the background unit's new column gates were legalized 63 to 81 um from them and overshot. Three attempts at the ECO on make-clean-9's layout (trims measured and swapped in place in the later rounds; trims chosen for their legalized wire and measured to their loads, with new ones for early branches; more rounds) took it to 0.238, 0.246 and 0.248 ns (runs top-bal-1, -3 and -4). What limits it: the trim cells are 0.09 to 0.30 ns apart against a limit of 0.05 ns, and a trim put in or taken out where the legalizer finds room moves its branch up to 0.05 ns more than measured (run record "Top clock balance and partition latency", section Release 1.1, and signoff/pending).
 
-Open for release 1.1: the slew of one net of the top, listed in signoff/pending. A clean build of the current flow (run make-clean-11, commit 5b4491f, 12 threads) passes the partition's sign-off again (28 checks, 30.38 mW, setup +0.356 ns, hold +0.063 ns), and its top fails sign-off's electrical check on 7 pins at the slow corner in both modes, worst `wire18670/A` at 4.567 ns and `u_pipe_west.fw_data[37]_reg/SCD` at 4.498 ns against 2.507 ns (3.984 ns typical, 3.459 ns fast). The repeater `wire18671` (`sg13g2_buf_16`) drives one net to loads that lie 190 to 1,010 um away in three directions, and the ECO's slew repair sizes a driver up and then hands all its loads to one buffer half-way to their center, which splits none of the branches. A rule that groups the loads and buffers each far group (run fix-1) stopped in its second ECO round on a buffer that the legalizer could not place, so it is not in the flow and the top is not signed off (run record "Clean builds of the closure", section make-clean-11). make-clean-10 (commit f43cbbb) failed the same check on one other net, 2.57 ns at the antenna diode beside `u_part2`'s `thr_data[139]`. Its other figures are in the table above: top setup +0.074 ns and hold +0.085 ns at sign-off, power 30.39 mW in a partition and 144.63 mW in the top with its four partitions (goals 31.0 and 150), `clk_ro` stages 0.013 ns apart with 2.550 ns of insertion.
+Open for release 1.1: the slew of one net of the top, listed in signoff/pending. A clean build of the current flow (run make-clean-11, commit 5b4491f, 12 threads) passes the partition's sign-off again (28 checks, 30.38 mW, setup +0.356 ns, hold +0.063 ns), and its top fails sign-off's electrical check on 7 pins at the slow corner in both modes, worst `wire18670/A` at 4.567 ns and `u_pipe_west.fw_data[37]_reg/SCD` at 4.498 ns against 2.507 ns (3.984 ns typical, 3.459 ns fast). The repeater `wire18671` (`sg13g2_buf_16`) drives one net to loads that lie 190 to 1,010 um away in three directions, and the ECO's slew repair sizes a driver up and then hands all its loads to one buffer half-way to their center, which splits none of the branches. A rule that groups the loads and buffers each far group (run fix-1) stopped in its second ECO round on a buffer that the legalizer could not place, so it is not in the flow and the top is not signed off (run record "Clean builds of the closure", section make-clean-11). make-clean-11 stopped in the top's second ECO round, so the current flow's flat timing (`check-flat-timing`) and own checks have not been run on a clean build; the flat timing is not in signoff/pending. make-clean-10 (commit f43cbbb) failed the same check on one other net, 2.57 ns at the antenna diode beside `u_part2`'s `thr_data[139]`. Its other figures are in the table above: top setup +0.074 ns and hold +0.085 ns at sign-off, power 30.39 mW in a partition and 144.63 mW in the top with its four partitions (goals 31.0 and 150), `clk_ro` stages 0.013 ns apart with 2.550 ns of insertion.
 
 Known weaknesses:
 
