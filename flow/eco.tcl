@@ -222,12 +222,361 @@ utl::info FLW 105 "[llength $weak_buffered] weak drivers of long wires on setup 
 # capacitance would also split nets for the diodes' fanout
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap"
 
-# drivers over the slew or capacitance limit get the next size of their cell
+# The routed wire of a net as a graph, for the slew repair below: a node at
+# each end of a wire segment and at each point where another segment ends
+# on it, with the segments' lengths as edges. Layers are not told apart, so
+# a via is a node like any other. Returns a dict with "nodes" (key "x,y" ->
+# {x y}) and "edges" (key -> list of {neighbour length}), or an empty dict
+# for a net without a wire or with a wire that holds a junction record,
+# which the detailed router does not write. A piece longer than the step
+# (dbu) gets nodes between its ends.
+proc wire_graph {net step} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set segments {}
+  set nodes [dict create]
+  set previous {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    } elseif {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set previous {}
+    } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+      return {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      dict set nodes "$x,$y" [list $x $y]
+      if {$previous ne {} && $previous ne [list $x $y]} {
+        lappend segments [list {*}$previous $x $y]
+      }
+      set previous [list $x $y]
+    }
+  }
+  set edges [dict create]
+  dict for {key point} $nodes {
+    dict set edges $key {}
+  }
+  foreach segment $segments {
+    lassign $segment x1 y1 x2 y2
+    # every node on the segment, in order along it
+    set on {}
+    dict for {key point} $nodes {
+      lassign $point x y
+      if {$x1 == $x2 && $x == $x1 && $y >= min($y1, $y2) && $y <= max($y1, $y2)} {
+        lappend on [list $y $key]
+      } elseif {$y1 == $y2 && $y == $y1 && $x >= min($x1, $x2) && $x <= max($x1, $x2)} {
+        lappend on [list $x $key]
+      }
+    }
+    set on [lsort -integer -index 0 $on]
+    for {set i 1} {$i < [llength $on]} {incr i} {
+      lassign [lindex $on [expr {$i - 1}]] from_at from
+      lassign [lindex $on $i] to_at to
+      # a long piece gets a node every step, where a buffer may go
+      set pieces [expr {max(1, int(ceil(double($to_at - $from_at) / $step)))}]
+      set last $from
+      for {set piece 1} {$piece <= $pieces} {incr piece} {
+        if {$piece == $pieces} {
+          set next $to
+        } else {
+          set at [expr {$from_at + round(double($to_at - $from_at) * $piece / $pieces)}]
+          set next [expr {$x1 == $x2 ? "$x1,$at" : "$at,$y1"}]
+          if {![dict exists $nodes $next]} {
+            dict set nodes $next [split $next ,]
+            dict set edges $next {}
+          }
+        }
+        lassign [dict get $nodes $last] lx ly
+        lassign [dict get $nodes $next] nx ny
+        set length [expr {abs($nx - $lx) + abs($ny - $ly)}]
+        dict lappend edges $last [list $next $length]
+        dict lappend edges $next [list $last $length]
+        set last $next
+      }
+    }
+  }
+  return [dict create nodes $nodes edges $edges]
+}
+
+# the node of a graph nearest a point, and its distance (Manhattan, dbu)
+proc nearest_node {graph x y} {
+  set best {}
+  set best_distance -1
+  dict for {key point} [dict get $graph nodes] {
+    lassign $point px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $key
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# The free sites of the placement rows, as a dict from a row's y (dbu) to
+# its segments, each {x0 x1 site_width gaps} with gaps a sorted list of
+# free {from to} spans. Rows stop at the halos of the partitions and SRAMs;
+# the cells placed now and the hard blockages take the rest.
+proc free_sites {} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+  }
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  # a hard blockage takes every row that it overlaps
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    dict for {y segments} $rows {
+      if {$y + $row_height > [$box yMin] && $y < [$box yMax]} {
+        dict lappend taken $y [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set sites [dict create]
+  dict for {y segments} $rows {
+    set spans [expr {[dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {}}]
+    set list {}
+    foreach segment $segments {
+      lassign $segment x0 x1 site
+      set gaps {}
+      set at $x0
+      foreach span $spans {
+        lassign $span from to
+        if {$to <= $x0 || $from >= $x1} {
+          continue
+        }
+        if {$from > $at} {
+          lappend gaps [list $at $from]
+        }
+        set at [expr {max($at, $to)}]
+      }
+      if {$at < $x1} {
+        lappend gaps [list $at $x1]
+      }
+      lappend list [list $x0 $x1 $site $gaps]
+    }
+    dict set sites $y $list
+  }
+  return $sites
+}
+
+# The free place of a cell of the width (dbu) nearest a point, on the site
+# grid, within the reach: {x y} with that place then taken, or {} where the
+# rows within the reach are full.
+proc take_free_site {x y width reach} {
+  global free_sites
+  set best {}
+  set best_distance [expr {$reach + 1}]
+  dict for {row_y segments} $free_sites {
+    set dy [expr {abs($row_y - $y)}]
+    if {$dy >= $best_distance} {
+      continue
+    }
+    set index 0
+    foreach segment $segments {
+      lassign $segment x0 x1 site gaps
+      set gap_index 0
+      foreach gap $gaps {
+        lassign $gap from to
+        # the first and last site in the gap that the cell fits
+        set first [expr {$x0 + (($from - $x0 + $site - 1) / $site) * $site}]
+        set last [expr {$x0 + (($to - $width - $x0) / $site) * $site}]
+        if {$last >= $first} {
+          set want [expr {$x0 + round(double($x - $x0) / $site) * $site}]
+          set px [expr {min(max($want, $first), $last)}]
+          set distance [expr {abs($px - $x) + $dy}]
+          if {$distance < $best_distance} {
+            set best [list $px $row_y $index $gap_index]
+            set best_distance $distance
+          }
+        }
+        incr gap_index
+      }
+      incr index
+    }
+  }
+  if {$best eq {}} {
+    return {}
+  }
+  lassign $best px py index gap_index
+  set segments [dict get $free_sites $py]
+  lassign [lindex $segments $index] x0 x1 site gaps
+  lassign [lindex $gaps $gap_index] from to
+  set parts {}
+  if {$px > $from} {
+    lappend parts [list $from $px]
+  }
+  if {$px + $width < $to} {
+    lappend parts [list [expr {$px + $width}] $to]
+  }
+  set gaps [lreplace $gaps $gap_index $gap_index {*}$parts]
+  dict set free_sites $py [lreplace $segments $index $index [list $x0 $x1 $site $gaps]]
+  return [list $px $py]
+}
+
+# Where a net's routed wire is long, its loads are split along that wire:
+# walking from the loads towards the driver, a buffer goes at the first
+# node beyond which the wire leading on to loads is longer than the span,
+# and takes every load past that node, the buffers already placed further
+# out included. The buffer takes the nearest free place within the row
+# reach; a node without one is passed over, so that buffer goes at the next
+# node towards the driver.
+# The buffers follow the route that the router found, around the partitions
+# where it runs around them. Returns the number of buffers, or -1 where the
+# wire cannot be read (no wire, a junction record, or a pin farther than
+# the pin reach from the wire), for the caller's own rule. Lengths in um.
+proc split_along_route {net driver_iterm span step pin_reach row_reach master} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set graph [wire_graph $net [expr {round($step * $dbu)}]]
+  if {$graph eq {}} {
+    return -1
+  }
+  set span [expr {round($span * $dbu)}]
+  set pin_reach [expr {round($pin_reach * $dbu)}]
+  set row_reach [expr {round($row_reach * $dbu)}]
+  lassign [$driver_iterm getAvgXY] found x y
+  lassign [nearest_node $graph $x $y] root distance
+  if {$root eq {} || $distance > $pin_reach} {
+    return -1
+  }
+  # the loads at their nodes
+  set loads_at [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [nearest_node $graph $x $y] key distance
+    if {!$found || $distance > $pin_reach} {
+      return -1
+    }
+    dict lappend loads_at $key $iterm
+  }
+  # shortest routed distance from the driver, with the tree of parents
+  set edges [dict get $graph edges]
+  set distance_to [dict create $root 0]
+  set parent [dict create $root {}]
+  set open [list $root]
+  set done [dict create]
+  while {[llength $open]} {
+    set best {}
+    foreach key $open {
+      if {$best eq {} || [dict get $distance_to $key] < [dict get $distance_to $best]} {
+        set best $key
+      }
+    }
+    set open [lsearch -all -inline -not -exact $open $best]
+    dict set done $best 1
+    foreach edge [dict get $edges $best] {
+      lassign $edge next length
+      set candidate [expr {[dict get $distance_to $best] + $length}]
+      if {![dict exists $done $next] && (![dict exists $distance_to $next] || $candidate < [dict get $distance_to $next])} {
+        if {![dict exists $distance_to $next]} {
+          lappend open $next
+        }
+        dict set distance_to $next $candidate
+        dict set parent $next $best
+      }
+    }
+  }
+  dict for {key iterms} $loads_at {
+    if {![dict exists $distance_to $key]} {
+      return -1
+    }
+  }
+  # from the farthest node inwards: the wire still to drive past each node,
+  # counted on branches that lead to loads, and the pins that hang there
+  set order [lsort -integer -decreasing -stride 2 -index 1 $distance_to]
+  set pending [dict create]
+  set pins [dict create]
+  set buffers 0
+  foreach {key distance} $order {
+    if {![dict exists $pending $key]} {
+      dict set pending $key 0
+      dict set pins $key {}
+    }
+    if {[dict exists $loads_at $key]} {
+      dict set pins $key [concat [dict get $pins $key] [dict get $loads_at $key]]
+    }
+    if {$key ne $root && [llength [dict get $pins $key]] && [dict get $pending $key] > $span} {
+      lassign [dict get $graph nodes $key] nx ny
+      set place [take_free_site $nx $ny [[[ord::get_db] findMaster $master] getWidth] $row_reach]
+      if {$place ne {}} {
+        lassign $place bx by
+        set index 0
+        while {[$block findInst eco_buffer_[incr index]] ne "NULL"} {}
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_buffer_$index]
+        set buffer_net [odb::dbNet_create $block eco_buffer_${index}_net]
+        foreach iterm [dict get $pins $key] {
+          $iterm disconnect
+          $iterm connect $buffer_net
+        }
+        [$buffer findITerm X] connect $buffer_net
+        [$buffer findITerm A] connect $net
+        $buffer setLocation $bx $by
+        $buffer setPlacementStatus PLACED
+        dict set pins $key [list [$buffer findITerm A]]
+        dict set pending $key 0
+        incr buffers
+      }
+    }
+    if {$key eq $root} {
+      break
+    }
+    set up [dict get $parent $key]
+    if {![llength [dict get $pins $key]]} {
+      continue
+    }
+    foreach edge [dict get $edges $key] {
+      lassign $edge next length
+      if {$next eq $up} {
+        break
+      }
+    }
+    if {![dict exists $pending $up]} {
+      dict set pending $up 0
+      dict set pins $up {}
+    }
+    dict set pending $up [expr {[dict get $pending $up] + [dict get $pending $key] + $length}]
+    dict set pins $up [concat [dict get $pins $up] [dict get $pins $key]]
+  }
+  return $buffers
+}
+
+# A driver over the slew or capacitance limit whose routed wire leads on
+# farther than the span has its loads split along that wire, since neither
+# a larger size nor one buffer mends the resistance of a long wire; any
+# other, and any clock net, gets the next size of its cell. The span is
+# twice the reach; a buffer stands within 40 um of its node, and a pin
+# within 20 um of the wire.
+set slew_buffer_span [expr {2 * $slew_buffer_reach}]
 set block [ord::get_db_block]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set violators [sta::redirect_string_end]
 set resized {}
+set free_sites [free_sites]
+set split_nets 0
+set split_buffers 0
 foreach line [split $violators "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line match name]} {
     continue
@@ -245,6 +594,16 @@ foreach line [split $violators "\n"] {
   }
   set master [get_property $cell ref_name]
   lappend resized [get_name $cell]
+  set output [sta::sta_to_db_pin $pin]
+  set split 0
+  if {[[$output getNet] getSigType] ne "CLOCK"} {
+    set split [split_along_route [$output getNet] $output $slew_buffer_span 50.0 20.0 40.0 sg13g2_buf_8]
+  }
+  if {$split > 0} {
+    incr split_nets
+    incr split_buffers $split
+    continue
+  }
   set larger_found 0
   if {[regexp {^(sg13g2_.*_)(\d+)$} $master match stem size]} {
     foreach larger {2 4 8 16} {
@@ -300,6 +659,7 @@ foreach line [split $violators "\n"] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
+utl::info FLW 106 "$split_nets nets over the slew or capacitance limit split along their routes by $split_buffers buffers"
 utl::info FLW 84 "[llength $resized] drivers over the slew or capacitance limit sized up or buffered"
 
 repair_timing -hold -hold_margin $eco_hold_margin
