@@ -161,7 +161,7 @@ Misses
 * The top's electrical check (sign-off), and ``check-flat-timing`` at the slow corner (own check): the net from ``u_pipe_west.thr_data[139]_reg`` in the west band to ``u_part2``'s ``thr_data[139]`` runs 4.7 mm by way of repeaters that the repair at global routing put at the die's east end, and the ECO's slew repair stacked four ``sg13g2_buf_16`` beside the driver there, each taking over the whole wire (1.02 pF). The antenna diode beside the partition pin then saw 2.57 ns of slew (limit 2.507 ns), and the flat path into ``u_part2``'s ``threshold_data[139]_reg`` missed setup by 0.407 ns. The views' sign-off passed that path, since the partition's Liberty view sees only the pin. make-clean-9 had the same structure on a shorter route and passed. The ECO now places such a buffer half-way to its loads where they lie more than 400 um from the driver; a sixth ECO round with it on a copy of make-clean-10's top passed sign-off's electrical, slack and clocks checks and the flat timing (run top-slew-1, run record "Clean builds of the closure"). A clean build with that rule (run make-clean-11, commit 5b4491f) misses the same check on another net, 4.567 ns at ``wire18670/A`` (7 pins over at the slow corner), where one repeater drives loads in three directions and the single half-way buffer splits none of its branches; that miss is listed in signoff/pending.
 * ``check-clock-spread``: the top's ``clk_trg`` registers arrive over 0.248 ns at the slow corner against the project's bound of 0.200 ns (release 1.0: 0.206 ns). The typical (0.177 ns) and fast corners pass, and so does every port register's distance from its clock's mean. Three attempts on make-clean-9's layout are recorded in run record "Top clock balance and partition latency", section Release 1.1, with what limits the spread: the trim cells are 0.09 to 0.30 ns apart against a limit of 0.05 ns, and a trim put in or taken out where the legalizer finds room moves its branch up to 0.05 ns more than measured.
 
-The clock spread is listed in signoff/pending with its attempts. The top's slew miss is listed there too, with make-clean-11's figure: 4.567 ns at ``wire18670/A`` at the slow corner, 7 pins over 2.507 ns in both modes. The half-way buffer of commit e68a2ee does not clear it. The flat timing of the current flow has not been run on a clean build, since make-clean-11 stopped in the top's second ECO round before its own checks; its last figure is make-clean-10's setup of -0.407 ns at the slow corner, and it is not in signoff/pending. The known weaknesses of release 1.0 stand, as the README lists them.
+The clock spread is listed in signoff/pending with its attempts. The top's slew miss is listed there too, with make-clean-11's figure: 4.567 ns at ``wire18670/A`` at the slow corner, 7 pins over 2.507 ns in both modes. The half-way buffer of commit e68a2ee does not clear it. A repair that splits long routed nets along their wires cleared it on make-clean-11's routed top (run split-1), but its clean build stopped in the top's global route stage, so that repair is not in the flow (run record "Clean builds of the closure"). The flat timing of the current flow has not been run on a clean build, since make-clean-11 stopped in the top's second ECO round before its own checks; its last figure is make-clean-10's setup of -0.407 ns at the slow corner, and it is not in signoff/pending. The known weaknesses of release 1.0 stand, as the README lists them.
 
 Hand-off
 ~~~~~~~~

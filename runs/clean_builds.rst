@@ -227,3 +227,30 @@ The top's database after the first round already held the slew that sign-off of 
 The loads lie in three directions from the driver. The ECO's slew repair hands every load of a driver at its largest size to one ``sg13g2_buf_8``, placed half-way to the center of the loads where that lies over 400 um away. That buffer takes over every branch of the wire and shortens none of them, so later rounds can only size it up. A dry run of the second round's choices on this database put 31 of its 47 new buffers inside a partition, where the legalizer moves them to whichever side has room. The second round ran its hold repair for 80 minutes with the incremental global router and was stopped at 10:54, since the cause was known, so the top was not signed off by this run.
 
 Run fix-1 tried a different rule on the same routed top: loads grouped within 200 um of each other, groups within the reach left on the driver, a buffer half-way to each far group, and a point inside a block larger than the reach both ways moved just outside its nearest edge. Its first round read setup +0.102 ns and hold +0.031 ns at the fast corner with 124 slew misses at the flow's 0.8 ns bound (119 with the rule in the flow). Its second round stopped in detailed placement (DPL-0036: ``eco_buffer_87`` could not be placed), so the rule was not taken into the flow and was not signed off. The same rule on the partition (run fix-1p, five rounds from the routed partition) gave the same rounds as make-clean-11 to the picosecond, since every buffered net of the partition has one load. The slew miss stands in signoff/pending with its figures.
+
+Long routed nets at the top (probes on make-clean-11)
+-----------------------------------------------------
+
+The net of the slew miss is not short. Read from make-clean-11's top after its first ECO round, ``net18667`` runs 6,389 um of wire (6,392 um in the routed database before the ECO) with 1.377 pF of wire capacitance, where its pins span 1.6 mm. The driver's output switches in 0.10 ns and its loads see 4.27 to 4.57 ns: the slew is the wire's resistance, which no larger driver mends. The global route of the net already took that path: from the driver east along the horizontal channel between ``u_part0`` and ``u_part2`` to x 2,541 um, south down the vertical channel, west along the south margin at y 0 to 7 um, and north to the pin of ``u_part2`` at y 175 um on its west edge, from where a branch runs north again to the other loads. The direct way south from the driver through the west band was full: counting the detailed wires that cross y = 1,040 um, Metal4 carries 282 of its 313 tracks between x 860 and 1,010 um and 404 of 542 between x 600 and 860 um, against 128 of some 1,250 west of x 600 um. The global route stage's own report, after its repair buffers were routed incrementally, already listed 18 pins over 2.507 ns at the flow's estimate.
+
+A full global route of the same database after its repairs (probe grt-full) moved the detours to other nets rather than removing them: 29 pins over 2.507 ns and setup -4.06 ns on the estimate. Commit 72f893c therefore gave the ECO a slew repair that follows the route that the router found. A net over the slew or capacitance limit whose detailed wire leads on farther than 800 um (twice the half-way rule's reach) is read as a graph of its wire segments, nodes every 50 um along them; walking from the loads to the driver, a ``sg13g2_buf_8`` goes at the first node past which more than 800 um of wire leads on to loads, and takes those loads and any buffer beyond it. Each buffer stands at the nearest free site within 40 um of its node, outside hard blockages and placed cells; a node without one is passed over. Shorter nets, clock nets and nets whose wire cannot be read keep the sizing and the half-way buffer. On ``net18667`` the rule puts seven buffers along the 6.4 mm: in the horizontal channel, in the crossing, in the rows of the south margin and in the west band.
+
+Run split-1 took that rule (commit 72f893c, before its clock-net guard, which changes nothing here since no split net was a clock net) to make-clean-11's routed top at 8 threads, with the finish and five ECO rounds (slow corner):
+
+::
+
+    round 1 slow  setup wns  -0.289  hold wns  -0.089  slew 481 cap 1  extracted, 486 misses
+    round 1 slow  setup wns   0.068  hold wns   0.194  slew 35 cap 0   rerouted 1055 nets, 0 router violations
+    round 2 slow  setup wns   0.179  hold wns   0.240  slew 9 cap 0    rerouted 116 nets, 0 router violations
+    round 3 slow  setup wns   0.178  hold wns   0.241  slew 5 cap 0    rerouted 20 nets, 0 router violations
+    round 4 slow  setup wns   0.185  hold wns   0.241  slew 3 cap 0    rerouted 4 nets, 0 router violations
+    round 5 slow  setup wns   0.185  hold wns   0.241  slew 0 cap 0    rerouted 2 nets, 0 router violations
+
+The slew counts are against the flow's own bound of 0.8 ns. The first round split 173 nets with 374 buffers, all placed where they were put, and after it no pin was over 1.2 ns at the slow corner in the func mode. Fast-corner hold ended at +0.060 ns. Sign-off ``--only electrical,timing`` on the result passed every item of slack, corners, clocks, constraints, SDC and exceptions (setup +0.185 ns, hold +0.062 ns). Its electrical check failed only on the pending row, since nothing failed under it any longer. The project's flat timing passed in both modes (func: setup +0.340 ns at the slow corner, hold +0.063 ns at the fast corner). split-1 is a probe on an earlier partition and is not a clean build.
+
+make-clean-12 and the revert
+----------------------------
+
+``make views`` ran on a fresh clone of 72f893c from 16:39 UTC at 12 threads. In the partition's ECO the rule split 4 nets with 4 buffers in the first round and 2 nets with 3 buffers in the second; the rounds ended at setup +0.356 ns, fast-corner hold +0.063 ns and no slew, capacitance or setup miss, the same slack as make-clean-11's partition, but with other cells, so the partition's Liberty views differed from make-clean-11's (its LEF did not), and the top's flow took another course from its floorplan on. The top's global route stage (from 17:33 UTC) routed in 9 min 45 s, repaired 459 nets with 723 buffers, found 117 endpoints with setup violations, and was in its hold repair when read at 18:27 and at 18:57 UTC, 83 minutes into the stage (the log, written in blocks, stops at the setup repair's start at 17:52). Both stacks showed ``RepairHold::makeHoldDelay`` waiting for the estimate of its parasitics on the global router's incremental reroute (``GlobalRouter::updateDirtyRoutes``, ``FastRouteCore::run``), as in make-clean-11's second top ECO round. The run was stopped at 18:57 UTC. It has no routed top and no sign-off; make-clean-11's top stage took 1,445 s in all on a slower machine.
+
+A clean build and sign-off of the rule could not finish within the time left, so commit 72f893c is reverted. The flow is make-clean-11's again, and the slew miss stays in signoff/pending with make-clean-11's figure. The rule is in the history at 72f893c. What it leaves for the next attempt is the hold repair whose parasitics are updated by the incremental global router, at the top's global route stage and in its ECO rounds; a clean build must get through that before the rule can be signed off.

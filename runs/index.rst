@@ -607,6 +607,36 @@ Each row is one flow run that decided something. Slack is setup at the slow corn
      - 0
      - 0
      - --
+   * - grt-full
+     - moonsnail_trg
+     - make-clean-11's database after global routing and its repairs, routed again in full (probe)
+     - the detours moved to other nets: 29 pins over 2.507 ns and setup -4.06 ns on the global routes' estimate; not a fix
+     - -4.06 (estimate)
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - split-1
+     - moonsnail_trg
+     - make-clean-11's routed top, finish and five ECO rounds at 8 threads with the slew repair that splits long routed nets along their wires (commit 72f893c, without its clock-net guard, which no split net there needed)
+     - sign-off ``--only electrical,timing``: every item passed but the pending slew row, under which nothing failed; flat timing passed (func slow setup +0.340 ns, func fast hold +0.063 ns)
+     - +0.185
+     - 0.00
+     - +0.062 (fast)
+     - 0
+     - 0
+     - --
+   * - make-clean-12
+     - both
+     - fresh clone of 72f893c (the rule of split-1), ``make views`` at 12 threads; stopped in the top's global route stage
+     - partition through its ECO (setup +0.356, hold +0.063 fast, no slew miss); the top's global route stage was still in its hold repair, in the incremental global router, 83 minutes in, and was stopped; no sign-off; 72f893c reverted
+     - +0.356 (partition)
+     - 0.00
+     - +0.063 (partition, fast)
+     - 0
+     - 0
+     - --
 
 Records:
 

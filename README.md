@@ -32,7 +32,7 @@ Closed: specification, interface and register map (doc/, the register table chec
 
 Open, as a listed miss of both releases: the spread of the top's own `clk_trg` arrivals at the slow corner (`check-clock-spread`). In make-clean-10 the registers arrive between 5.180 and 5.427 ns, 0.248 ns apart, against the project's bound of 0.200 ns; the typical corner (0.177 ns, bound 0.250) and the fast corner pass, and every port register lies within its bound of its clock's mean at the slow corner (0.100 ns): the farthest `clk_trg` one by 0.088 ns and `clk_ro`'s `pt_mid_valid_reg` by 0.098 ns. Release 1.0 read 0.206 ns, and make-clean-9 0.504 ns, because the ECO's first-round delay cells ahead of the background unit's new column gates were legalized 63 to 81 um from them and overshot. Three attempts at the ECO on make-clean-9's layout (trims measured and swapped in place in the later rounds; trims chosen for their legalized wire and measured to their loads, with new ones for early branches; more rounds) took it to 0.238, 0.246 and 0.248 ns (runs top-bal-1, -3 and -4). What limits it: the trim cells are 0.09 to 0.30 ns apart against a limit of 0.05 ns, and a trim put in or taken out where the legalizer finds room moves its branch up to 0.05 ns more than measured (run record "Top clock balance and partition latency", section Release 1.1, and signoff/pending).
 
-Open for release 1.1: the slew of one net of the top, listed in signoff/pending. A clean build of the current flow (run make-clean-11, commit 5b4491f, 12 threads) passes the partition's sign-off again (28 checks, 30.38 mW, setup +0.356 ns, hold +0.063 ns), and its top fails sign-off's electrical check on 7 pins at the slow corner in both modes, worst `wire18670/A` at 4.567 ns and `u_pipe_west.fw_data[37]_reg/SCD` at 4.498 ns against 2.507 ns (3.984 ns typical, 3.459 ns fast). The repeater `wire18671` (`sg13g2_buf_16`) drives one net to loads that lie 190 to 1,010 um away in three directions, and the ECO's slew repair sizes a driver up and then hands all its loads to one buffer half-way to their center, which splits none of the branches. A rule that groups the loads and buffers each far group (run fix-1) stopped in its second ECO round on a buffer that the legalizer could not place, so it is not in the flow and the top is not signed off (run record "Clean builds of the closure", section make-clean-11). make-clean-11 stopped in the top's second ECO round, so the current flow's flat timing (`check-flat-timing`) and own checks have not been run on a clean build; the flat timing is not in signoff/pending. make-clean-10 (commit f43cbbb) failed the same check on one other net, 2.57 ns at the antenna diode beside `u_part2`'s `thr_data[139]`. Its other figures are in the table above: top setup +0.074 ns and hold +0.085 ns at sign-off, power 30.39 mW in a partition and 144.63 mW in the top with its four partitions (goals 31.0 and 150), `clk_ro` stages 0.013 ns apart with 2.550 ns of insertion.
+Open for release 1.1: the slew of one net of the top, listed in signoff/pending. A clean build of the current flow (run make-clean-11, commit 5b4491f, 12 threads) passes the partition's sign-off again (28 checks, 30.38 mW, setup +0.356 ns, hold +0.063 ns), and its top fails sign-off's electrical check on 7 pins at the slow corner in both modes, worst `wire18670/A` at 4.567 ns and `u_pipe_west.fw_data[37]_reg/SCD` at 4.498 ns against 2.507 ns (3.984 ns typical, 3.459 ns fast). The repeater `wire18671` (`sg13g2_buf_16`) drives one net to loads that lie 190 to 1,010 um away in three directions, and the ECO's slew repair sizes a driver up and then hands all its loads to one buffer half-way to their center, which splits none of the branches. A rule that groups the loads and buffers each far group (run fix-1) stopped in its second ECO round on a buffer that the legalizer could not place, so it is not in the flow and the top is not signed off (run record "Clean builds of the closure", section make-clean-11). make-clean-11 stopped in the top's second ECO round, so the current flow's flat timing (`check-flat-timing`) and own checks have not been run on a clean build; the flat timing is not in signoff/pending. The net's detailed route is 6.4 mm long (1.38 pF), since the global router took it around `u_part2` where the west band next to the partitions was full. A slew repair that splits such a net along its own wire (commit 72f893c) cleared the miss on make-clean-11's routed top (run split-1: no pin over 1.2 ns after its first round; sign-off's electrical and timing checks passed but for the pending row, and the flat timing passed). Its clean build (run make-clean-12) did not finish: the top's global route stage was still in its hold repair, in the global router's incremental reroute, 83 minutes in, and was stopped. The rule is therefore reverted, the flow is make-clean-11's, and the miss stays listed (run record "Clean builds of the closure", sections "Long routed nets at the top (probes on make-clean-11)" and "make-clean-12 and the revert"). make-clean-10 (commit f43cbbb) failed the same check on one other net, 2.57 ns at the antenna diode beside `u_part2`'s `thr_data[139]`. Its other figures are in the table above: top setup +0.074 ns and hold +0.085 ns at sign-off, power 30.39 mW in a partition and 144.63 mW in the top with its four partitions (goals 31.0 and 150), `clk_ro` stages 0.013 ns apart with 2.550 ns of insertion.
 
 Known weaknesses:
 
